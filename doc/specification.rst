@@ -1,0 +1,510 @@
+Nashik-GNN specification
+========================
+
+Nashik-GNN is the graph-network track-segment classifier of one phi sector
+of the track-trigger processor. After a first-level accept it takes the
+sector's hits on a 64-bit stream, bins them by superlayer and phi, builds
+the candidate segments (edges) between adjacent superlayers, runs a
+four-iteration interaction network over that graph, and sends every edge
+whose score passes a threshold to the sector router as a 32-bit segment
+word. The trigger ASIC carries twelve of these engines, one per sector, and
+each must keep up with a 75 kHz accept rate.
+
+The block is one flat level, ``nashik_gnn``, in ASAP7 at 1.125 GHz at the
+slow corner (SS, 0.63 V, 100 C). It holds about 50,000 standard cells and
+21 SRAM macros. The ports, registers, word formats and every case where two
+requests meet are in the interface specification (doc/interface.rst). This
+document gives the function, the arithmetic, the pipelines, the clocking
+and resets, and the physical plan. Numbers that verification needs are
+given once, here or there.
+
+Parameters
+----------
+
+=================== ======= ==================================================
+name                value   meaning
+=================== ======= ==================================================
+``MACS``            32      INT8 multipliers in the array (32, 36 or 40)
+``MAX_HITS``        512     kept hits per event
+``MAX_EDGES``       1024    edges per event
+``SUPERLAYERS``     10      superlayers
+``PHI_BINS``        16      phi bins per superlayer
+``ITERATIONS``      4       node and edge passes per event
+``CAND_WINDOW``     64      candidate buffer of the edge builder, in hits
+``OUT_FIFO``        16      segment words held in the output FIFO
+=================== ======= ==================================================
+
+Data flow
+---------
+
+An event passes through six steps. Ingest and the prefix sum of event N+1
+run while event N is in its fourth edge pass, because the accumulator
+banks are free then.
+
+1. Ingest (``gnn_ingest``) takes a frame, writes every kept hit in arrival
+   order into the accumulator banks and counts it in the bin table.
+2. Prefix sum (in ``gnn_ingest``) turns the 160 counts into bin start
+   ranks, four bins a cycle.
+3. Sort (``gnn_sorter``) moves each hit from the accumulator banks into the
+   node banks at its rank, two hits a cycle.
+4. Edge build (``gnn_edge_builder``) pairs hits of adjacent superlayers
+   that pass the windows and writes the edge list.
+5. Interaction network (``gnn_sequencer``, ``gnn_gather``,
+   ``gnn_mac_array``, ``gnn_requant``, eight ``gnn_scatter_lane``): four
+   iterations, each a node pass followed by an edge pass.
+6. Output (``gnn_output``) sends the segment words of the fourth edge pass
+   and a trailer.
+
+Ingest and binning
+~~~~~~~~~~~~~~~~~~
+
+A frame starts with a header word and ends with the word that has
+``hit_last`` set. The word-type field (``hit_data[63:62]``) tells a header
+from a hit. Outside a frame every word but a header is discarded, so after
+a core reset ingest waits for the next header. Inside a frame a header or a
+reserved word is ignored, but ``hit_last`` on it still ends the frame.
+
+Each hit word carries a layer (6 bits), phi (9 bits, unsigned) and z
+(9 bits, two's complement). Hits are binned by superlayer and phi. A
+superlayer groups adjacent detector layers, as in the drift-chamber trigger
+described in "Trigger implementation in the KLOE experiment" (section "The
+CAFFE Chamber trigger Box"), where ten superlayers are formed from the
+chamber's layers. The superlayer table gives each superlayer s its first and
+last layer. A layer maps to the lowest s with ``first[s] <= layer <=
+last[s]``. A layer that no entry covers is unmapped.
+
+The phi bin is ``phi[8:5]``, so each bin is 32 phi units wide. The bin index
+is ``16*s + phi[8:5]``, 0 to 159.
+
+Every hit word of a frame gets a hit ID, its position among the frame's hit
+words counted from 0 (kept and dropped hits alike, modulo 1024). Then:
+
+- a hit on an unmapped layer is dropped and counts as a layer drop;
+- a mapped hit when 512 hits are already kept is dropped and counts as an
+  overflow drop;
+- any other hit is kept. Kept hit k is written to accumulator bank k mod 8
+  at address k/8 as a raw-hit word, and ``count[bin]`` is incremented.
+
+The ingest event record holds the trigger number, the kept-hit count
+(0 to 512), the layer drops and the overflow drops (each saturating at
+1023). The flags of an event are: hit overflow (overflow drops above 0),
+layer drop (layer drops above 0) and edge overflow (from the edge builder).
+
+Prefix sum
+~~~~~~~~~~
+
+When the frame ends, the counts are replaced in 40 cycles by exclusive
+prefix sums: ``start[k] = count[0] + ... + count[k-1]``. The frame is then
+ready for the sort. The table holds one 10-bit value per bin, in flops.
+
+Sort
+~~~~
+
+The sort starts when the array is free (the previous event's fourth edge
+pass has ended) and a frame is ready. At its start the ingest record
+becomes the array record. Kept hits are read two a cycle in arrival order
+(k and k+1 lie in different accumulator banks). Each hit gets ``rank =
+start[bin]``, and ``start[bin]`` is incremented. When both hits of a cycle
+have the same bin the second gets the first's rank plus one. Node n is
+written to node bank n mod 8 at address n/8, with its state set to zero.
+Two hits whose ranks share a node bank are written in two cycles, so the
+sort takes between 256 and 512 cycles for 512 hits.
+
+After the sort the table holds the end rank of every bin: ``end[k]``. Bin k
+holds ranks ``end[k-1]`` to ``end[k] - 1`` (``end[-1] = 0``). Nodes are
+ordered by bin, and within a bin by arrival.
+
+Edge build
+~~~~~~~~~~
+
+Sources are the hits of superlayer s, destinations those of s+1, for s = 0
+to 8. The candidates of source bin (s, b) are the hits of bins (s+1, b-1) to
+(s+1, b+1), clipped to 0 and 15, which is one contiguous rank range. For
+each pair the differences are
+
+- ``dphi = phi[dst] - phi[src]``, and
+- ``dz = z[dst] - z[src]``,
+
+and the pair passes when ``|dphi| <= WDPHI[s]`` and ``|dz| <= WDZ[s]``.
+``WDPHI`` is at most 32, one bin, so three bins cover the window, and a
+wider value is refused on the bus. ``WDZ`` is at most 127. A passing pair
+becomes an edge with ``dphi`` and ``dz`` stored as INT8.
+
+The candidate buffer holds 64 hits, read eight a cycle from the eight node
+banks. Four source hits are compared with 16 candidates a cycle (64 window
+comparisons). Longer candidate ranges are taken in windows of 64. The edge
+order is fixed by this loop, and the reference model follows it exactly::
+
+    E = 0
+    for s in 0..8:
+      for b in 0..15:
+        S0, S1 = range of bin (s, b)
+        C0, C1 = range of bins (s+1, max(b-1,0)) .. (s+1, min(b+1,15))
+        for w0 in C0, C0+64, ... below C1:          # candidate window
+          W1 = min(w0 + 64, C1)
+          for g0 in S0, S0+4, ... below S1:         # source group
+            for c0 in w0, w0+16, ... below W1:      # candidate chunk
+              for i in 0..3 with g0+i < S1:
+                for j in 0..15 with c0+j < W1:
+                  if pair (g0+i, c0+j) passes:
+                    if E < 1024: edge[E] = (g0+i, c0+j, dphi, dz)
+                    E = E + 1
+
+Edge e is written to edge bank e mod 4 at address e/4. The stored edge count
+is ``min(E, 1024)``, and the edge-overflow flag is set when E exceeds 1024.
+The builder stops at the 1,025th pass. At most four edges are written a
+cycle, so a comparison cycle that passes more than four pairs stalls the
+comparators until they are written.
+
+The worst bin pair, 256 hits against 256, takes 4 windows of 64 candidates,
+64 source groups and 4 chunks each: about 1,060 cycles.
+
+Interaction network
+~~~~~~~~~~~~~~~~~~~
+
+Each of the four iterations (it = 0 to 3) is a node pass followed by an edge
+pass. A pass uses three weight rows (see Weight rows). For each item the MAC
+array computes four outputs from 16 INT8 inputs ``x[0..15]``:
+
+.. code-block:: text
+
+    acc[o] = bias[o] + sum over i of w[o][i] * x[i]      (22-bit signed)
+    y[o]   = acc[o] >>> shift[o]                          (arithmetic)
+    q[o]   = saturate y[o] to -128..127
+    out[o] = max(q[o], 0)                                 (ReLU)
+
+ReLU is applied to every output except the score. The node coordinates are
+used as INT8 features:
+
+- ``cphi = phi[8:2]`` (0 to 127),
+- ``cz = z[8:1]`` (signed, -128 to 127),
+- ``csl`` = superlayer (0 to 9).
+
+Node pass. For each node n in rank order the gather reads the node word and
+the accumulator word. The inputs are
+
+=========== ==========================================================
+inputs      value
+=========== ==========================================================
+x[0..3]     node state, bytes 0 to 3
+x[4..7]     aggregate k = saturate(sum[k] >>> 2) to -128..127
+x[8..10]    cphi, cz, csl of the node
+x[11..15]   0
+=========== ==========================================================
+
+In iteration 0 the accumulator word is read as zero, because the banks
+still hold raw hits. The four outputs become the new state, written back
+with the write mask over the state half, and the accumulator word is
+written to zero in the same pass.
+
+Edge pass. For each edge e in order the gather reads the edge word and both
+node words. The inputs are
+
+=========== ==========================================================
+inputs      value
+=========== ==========================================================
+x[0..3]     state of the source node
+x[4..7]     state of the destination node
+x[8], x[9]  dphi, dz of the edge
+x[10..12]   cphi, cz, csl of the source
+x[13..15]   cphi, cz, csl of the destination
+=========== ==========================================================
+
+In iterations 0 to 2 the four outputs form a message, which the scatter
+lanes add into the accumulator words of both end nodes: ``sum[k] =
+saturate(sum[k] + m[k])`` to the 16-bit signed range. Messages are never
+negative, so the order of the additions does not change any sum. In
+iteration 3 output 0 without ReLU is the score, and nothing is scattered.
+
+Output. In the fourth edge pass every edge whose score is above
+``THRESHOLD`` (signed compare, ``score > THRESHOLD``) becomes a segment word
+with the hit IDs of its source and destination and the score, in edge
+order. After the last edge a trailer carries the segment count and the
+flags. An event with no segment still sends its trailer.
+
+Weight rows
+~~~~~~~~~~~
+
+The weight memory holds 64 rows of 256 bits, of which 24 are used. Byte j of
+a row is bits ``[8j+7:8j]``. The rows of iteration it and pass p (0 node,
+1 edge) start at ``6*it + 3*p``:
+
+======== ============================================================
+row      content
+======== ============================================================
++0       bytes 0 to 15: w[0][0..15]; bytes 16 to 31: w[1][0..15]
++1       bytes 0 to 15: w[2][0..15]; bytes 16 to 31: w[3][0..15]
++2       bits [16o+15:16o]: bias[o] (INT16); bits [64+4o+3:64+4o]:
+         shift[o] (0 to 15), for o = 0 to 3; other bits unused
+======== ============================================================
+
+All weights are INT8. At the start of each pass the three rows are loaded
+from the memory into a flop cache in the array, which takes five cycles.
+
+Memories
+--------
+
+======================= ====================== ===== ========================
+memory                  macro                  count word
+======================= ====================== ===== ========================
+node banks              fakeregfile_64x64      8     node word
+accumulator banks       fakeregfile_64x64      8     accumulator or raw hit
+edge banks              fakeram7_256x34        4     edge word
+weight memory           fakeram7_64x256        1     weight row
+======================= ====================== ===== ========================
+
+Node word (64 bits): ``[31:0]`` state (byte k is state k), ``[40:32]`` phi,
+``[49:41]`` z, ``[53:50]`` superlayer, ``[63:54]`` hit ID.
+
+Accumulator word (64 bits): ``[16k+15:16k]`` sum k, signed.
+
+Raw-hit word (64 bits, in the accumulator banks between ingest and sort):
+``[9:0]`` hit ID, ``[13:10]`` superlayer, ``[22:14]`` phi, ``[31:23]`` z,
+``[39:32]`` bin, ``[63:40]`` zero.
+
+Edge word (34 bits): ``[8:0]`` source rank, ``[17:9]`` destination rank,
+``[25:18]`` dphi, ``[33:26]`` dz.
+
+Every macro sits behind a wrapper (``gnn_rf_64x64``, ``gnn_sram_256x34``,
+``gnn_sram_64x256``). A read is issued at a rising edge and its data is
+valid in the next cycle. A read of the address written at the same edge
+returns the old word. The accumulator banks' write masks are tied high.
+
+Array pipelines
+---------------
+
+MAC array. ``MACS`` multipliers form four rows (one per output) by
+``MACS/4`` columns. An item's 16 inputs are a stream of 16 operands, so the
+array takes one item every ``64/MACS`` cycles: two at 32. At 36 and 40 the
+items run back to back across cycle boundaries, each column selects its
+weight by the operand's index, and each row has a second reduction for the
+item that starts inside a cycle. Multiply, reduce and accumulate take three
+pipeline stages, and ``gnn_requant`` adds the bias, shifts, saturates and
+applies ReLU in two more.
+
+Gather. From the read issue of a node bank to the MAC operand register the
+latency is exactly five cycles for every node bank. Nearer banks get delay
+stages so that the schedule is the same for all, and after issue there is
+no handshake. The issue stage reads two node banks in a cycle when the two
+ends of an edge lie in different banks, and one otherwise. It holds back on
+the scatter-queue and output-FIFO credits, so nothing in flight is ever
+refused.
+
+Scatter lanes. One lane serves each accumulator bank and sits at its pins.
+A lane has a queue that takes two messages a cycle, a read of the
+accumulator word, a one-cycle 16-bit saturating add over the four sums and
+the write. A bypass forwards every sum still in flight, so back-to-back
+updates to one node never stall.
+
+Sequencer. The order of an event is: wait for a ready frame and a free
+array; sort; edge build; then for it = 0 to 3 a weight load, the node pass,
+its drain, a weight load, the edge pass and its drain. The fourth edge pass
+starts only when the output record is free, that is, when the previous
+event's trailer has been accepted. At its start the array record is copied
+into the output record, and the accumulator banks are released to ingest.
+
+Output. The output FIFO holds 16 words. The output record (trigger number,
+kept-hit count, flags and segment count) is held from the start of the
+fourth edge pass until its trailer is accepted, and ``seg_trigger`` is driven
+from it. The array record may then be replaced by the next event's sort
+while segments still wait, without changing ``seg_trigger``.
+
+Throughput
+----------
+
+Cycle counts for ``MACS`` = 32, 512 hits and 1,024 edges:
+
+====================================== ========== ===========
+step                                   typical    worst
+====================================== ========== ===========
+ingest and prefix sum                  hidden     hidden
+sort, two hits a cycle                 300        512
+edge build                             700        1,100
+four node passes                       4,096      4,096
+four edge passes                       8,192      8,192
+eight drains, eight weight loads       168        168
+scatter stalls, allowance              250        250
+total                                  13,706     14,318
+limit                                  15,000     15,000
+====================================== ========== ===========
+
+Ingest of 513 words and the 40-cycle prefix sum fit under the 2,048 cycles
+of the previous event's fourth edge pass. The passes scale by 32/MACS.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (1.125 GHz, 0.8888 ns) clocks everything except the AHB-Lite
+slave and the fabric half of the handshake, which run on ``clk_fabric``
+(500 MHz). The two clocks are asynchronous. In shift mode the tester drives
+both clock pins at 100 MHz.
+
+Each reset pin has a reset synchroniser in its own domain that asserts
+asynchronously and releases after two rising edges. The registers use
+synchronous resets from the synchroniser. The synchroniser's output gates
+the ports of its domain from the moment the pin falls, and it is ORed into
+every clock gate's enable, so that no gated register keeps its state through
+a reset.
+
+Core reset alone:
+
+- both events alive in the core are dropped without trailers;
+- ``hit_ready`` and ``seg_valid`` are low from the pin's fall until the
+  synchroniser releases;
+- CTRL.RUN clears, and the configuration registers take their reset values.
+  The weight memory keeps its contents, and the weight staging register is
+  emptied;
+- every access that reaches the core side while it is in reset ends with
+  the two-cycle ERROR response, including one already waiting in the
+  handshake.
+
+Fabric reset alone:
+
+- the AHB-Lite slave returns to idle and holds ``ahb_hreadyout`` low until
+  its synchroniser releases;
+- an access already launched to the core keeps its request, address and
+  data, because those registers are only loaded at a launch. The core
+  finishes it, and its acknowledge is discarded. A new access waits (with
+  ``ahb_hreadyout`` low) until that acknowledge has arrived;
+- events keep running.
+
+Minimum reset length. Each reset pin must stay low for at least 16 fabric
+cycles (32 ns), alone or together. The bound is set by the handshake: an
+access pending at a core reset must reach the core while it is still in
+reset, which takes at most two core edges through the request synchroniser
+and one edge to acknowledge (about 2.7 ns), and its error acknowledge must
+cross back (two fabric edges) before the fabric side may be reset as well.
+Six fabric cycles would do; 16 leaves margin for every pipeline, which
+clears in one core edge.
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. In ``func`` scan_en is held at 0 by
+case analysis. In shift mode scan_en is free with its 2.0 ns budget, so that
+shift paths through the clock gates and the scan_en tree are timed and
+repaired. Every register is scanned except the reset synchronisers. There
+are eight chains: chain 7 holds the ``clk_fabric`` domain and chains 0 to 6
+share the ``clk_core`` domain evenly, so no chain crosses domains and no
+lockup latch is needed. No chain ends on a synchroniser's first stage. Every
+clock gate's test enable is scan_en.
+
+Unit boundaries
+---------------
+
+The units meet at these signals. Core units take ``clk`` (``clk_core``) and
+``rst_n``, the synchronised core reset, active low and used synchronously.
+Vectors of several lanes are flattened with lane 0 in the low bits.
+
+gnn_ingest
+~~~~~~~~~~
+
+=================================== ===== ===========================================
+signal                              dir   meaning
+=================================== ===== ===========================================
+hit_valid, hit_last, hit_data[63:0] in    the hit stream
+hit_ready                           out   ingest takes a word
+run                                 in    CTRL.RUN
+sl_first[59:0], sl_last[59:0]       in    superlayer table, 6 bits per superlayer
+banks_free                          in    accumulator banks may be written
+acc_wr_en, acc_wr_bank[2:0],        out   one raw-hit write a cycle
+acc_wr_addr[5:0], acc_wr_data[63:0]
+frame_ready                         out   a frame is binned and its prefix sum done
+frame_take                          in    one-cycle pulse: the sort takes the frame
+rec_trigger[15:0], rec_hits[9:0],   out   ingest record, valid with frame_ready
+rec_layer_drops[9:0],
+rec_overflow_drops[9:0]
+bin_value[1599:0]                   out   the 160 table entries, 10 bits each
+bin_inc[1:0], bin_index[15:0]       in    sort increments of two entries a cycle
+busy                                out   a frame is open or ready
+=================================== ===== ===========================================
+
+gnn_sorter
+~~~~~~~~~~
+
+=================================== ===== ===========================================
+signal                              dir   meaning
+=================================== ===== ===========================================
+start                               in    pulse
+hit_count[9:0]                      in    kept hits of the array record
+done                                out   pulse
+acc_rd_en[7:0], acc_rd_addr[47:0]   out   raw-hit reads
+acc_rd_data[511:0]                  in    data of the previous cycle's reads
+node_wr_en[7:0], node_wr_addr[47:0] out   node writes, full word
+node_wr_data[511:0]
+bin_value[1599:0]                   in    table entries
+bin_inc[1:0], bin_index[15:0]       out   increments
+=================================== ===== ===========================================
+
+gnn_edge_builder
+~~~~~~~~~~~~~~~~
+
+=================================== ===== ===========================================
+signal                              dir   meaning
+=================================== ===== ===========================================
+start                               in    pulse
+done                                out   pulse
+edge_count[10:0]                    out   stored edges, valid from done
+edge_overflow                       out   more than 1,024 pairs passed
+win_dphi[53:0], win_dz[62:0]        in    windows of pairs 0 to 8
+bin_value[1599:0]                   in    end ranks
+node_rd_en[7:0], node_rd_addr[47:0] out   node reads
+node_rd_data[511:0]                 in    data of the previous cycle's reads
+edge_wr_en[3:0], edge_wr_addr[31:0] out   edge writes
+edge_wr_data[135:0]
+=================================== ===== ===========================================
+
+gnn_csr
+~~~~~~~
+
+=================================== ===== ===========================================
+signal                              dir   meaning
+=================================== ===== ===========================================
+req_valid, req_write,               in    one access from the handshake
+req_addr[11:0], req_wdata[31:0]
+resp_valid, resp_rdata[31:0],       out   its response, one or more cycles later
+resp_error
+run, threshold[7:0]                 out   CTRL.RUN, THRESHOLD
+sl_first[59:0], sl_last[59:0]       out   SUPERLAYER table
+win_dphi[53:0], win_dz[62:0]        out   WINDOW table
+wmem_en, wmem_we, wmem_addr[5:0],   out   weight memory port, used only while idle
+wmem_wdata[255:0]
+wmem_rdata[255:0]                   in    weight memory read data
+idle, ingest_busy, array_busy,      in    engine status
+output_busy
+event_done                          in    pulse as a trailer is accepted
+last_trigger[15:0], last_segments,  in    that event's record
+last_hits, last_edges,
+last_layer_drops,
+last_overflow_drops, last_flags[2:0]
+=================================== ===== ===========================================
+
+gnn_cdc_handshake
+~~~~~~~~~~~~~~~~~
+
+=================================== ===== ===========================================
+signal                              dir   meaning
+=================================== ===== ===========================================
+f_clk, f_rst_n                      in    fabric clock and synchronised reset
+f_launch, f_write, f_addr[11:0],    in    one-cycle pulse with the access
+f_wdata[31:0]
+f_busy                              out   an access is outstanding
+f_done, f_rdata[31:0], f_error      out   one-cycle pulse with the response
+c_clk, c_rst_n                      in    core clock and synchronised reset
+c_req_valid, c_req_write,           out   to gnn_csr
+c_req_addr, c_req_wdata
+c_resp_valid, c_resp_rdata,         in    from gnn_csr
+c_resp_error
+=================================== ===== ===========================================
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 with its long edge south. At 52%
+starting utilization the first estimate is a core of about 242 x 123 um.
+The bank slices form a U open to the south around the gather and scatter
+crossbars, with the MAC array inside it. The south band holds the weight
+memory, the AHB slave and CSRs at the west end, ingest in the middle, the
+edge builder and edge banks next to the array, and the output at the east
+end. The physical plan, with the sums across and up, is in the floorplan
+section of the implementation notes (doc/implementation.rst).
