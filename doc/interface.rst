@@ -96,14 +96,15 @@ AHB-Lite slave
 
 Only single word accesses are served (``ahb_hsize`` = 3'b010 and
 ``ahb_haddr[1:0]`` = 0). A transfer is taken when ``ahb_hsel``,
-``ahb_htrans[1]`` and ``ahb_hready`` are high. Every access that the slave
-takes crosses to the core: the request leaves at the end of the data phase,
-with its address and write data held, and the response comes back about six
-fabric cycles later. ``ahb_hreadyout`` is low meanwhile. An ERROR response
-takes two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
-high. A wrong size, an unaligned address, an unmapped address, a write to a
-read-only register, a read of a write-only register, and a configuration
-access while the engine is busy end with ERROR, and nothing is changed.
+``ahb_htrans[1]`` and ``ahb_hready`` are high. A wrong size or an
+unaligned address is refused by the slave itself with ERROR. Every other
+access crosses to the core: the request leaves at the end of the data
+phase, with its address and write data held, and the response comes back
+about six fabric cycles later. ``ahb_hreadyout`` is low meanwhile. An ERROR
+response takes two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low,
+then both high. An unmapped address, a write to a read-only register, a
+read of a write-only register, and a configuration access while the engine
+is busy also end with ERROR, and nothing is changed.
 ``ahb_hreadyout`` is low while the fabric side is in reset.
 
 Register map
