@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. They worked concrete cases through it and reported only faults they
+could show. A second reading of the plan added R-11 and R-12. Each fault
+below is fixed in the specification, and the last column names the test or
+run that covers it. Bench runs are the ``+test=`` runs of the top-level
+testbench (doc/verification.rst).
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Events N and N+1 back to back. N+1's header arrives in N's fourth
+       edge pass and overwrites the only trigger number and drop counts, so
+       N's segments and trailer leave under N+1's trigger number.
+     - serious
+     - Two event records, one filled by ingest and one for the event in the
+       array, handed over when the sort starts.
+     - bench run ``b2b``
+   * - DR-2
+     - Software clears RUN to reload weights. ``hit_ready`` stays high, a
+       queued frame is taken, and either every reload write gets ERROR or a
+       table changes while a frame is binned.
+     - serious
+     - RUN low closes ``hit_ready`` at the next frame boundary, accepted
+       frames finish, idle is defined, configuration and weight accesses are
+       served only while idle. CTRL and CLEAR are always writable.
+     - bench run ``reload``
+   * - DR-3
+     - A jet event, 256 hits in bin (s, b) and 256 in (s+1, b). At 16
+       comparisons a cycle the builder needs 4,096 cycles and the event
+       about 17,000.
+     - serious
+     - Four sources against 16 candidates a cycle (64 comparisons), about
+       1,060 cycles for the worst pair. The budget carries the worst case.
+     - bench run ``dense`` (``FIGURE dense_cycles``)
+   * - DR-4
+     - A core reset after hit 100 of a 300-hit frame. After release ingest
+       takes hit 101 as a header, and the rest leave under a false trigger
+       number.
+     - serious
+     - A word-type field marks the header, and ingest discards words until
+       a header. Both events alive at a core reset are dropped without
+       records.
+     - bench run ``core_reset``
+   * - DR-5
+     - An AHB write waits in the handshake when ``rst_core_n`` falls. It
+       either ends OKAY with reset data, or the request is dropped and the
+       bus hangs.
+     - serious
+     - The core acknowledges every request that reaches it in reset with an
+       error flag, so the access ends with ERROR. The acknowledge level
+       follows the request level in reset, so no phantom request follows.
+     - bench run ``ahb_reset``; unit test ``run_control.sh``
+   * - DR-6
+     - A core reset from a random start state leaves clock-gated FIFO
+       pointers random, and ports keep old values for two or three cycles
+       after the pin falls.
+     - serious
+     - The reset is ORed into every clock gate's enable. Reset
+       synchronisers assert asynchronously and gate the ports at once. The
+       minimum reset length is derived in the specification.
+     - bench run ``resets_random``; gate-level runs from random starts in
+       sign-off; four-state reset simulation
+   * - DR-7
+     - Shift mode holding scan_en at 1 by case analysis hides the shift
+       paths through clock gates from the flow, and the scan_en tree is
+       timed in no mode.
+     - serious
+     - scan_en is held at 0 in func and left free in shift with its 2.0 ns
+       budget, in the flow's constraints and in sign-off's shift mode.
+     - sign-off shift-mode slack at the fast corner; scan shift simulation
+   * - DR-8
+     - One bank slice with an 8 um channel leaves 112 um2 for about
+       210 to 270 um2 of logic.
+     - serious
+     - 16 um channel, slice about 37 x 32 um with halos, accumulator
+       write masks tied high.
+     - placement run record (density in each slice channel, accumulate
+       loop slack)
+   * - DR-9
+     - A 40 um south band is lower than the weight macro (46.8 um) and the
+       edge banks (42 um).
+     - serious
+     - 52 um south band, north row of slices between the arms, 10 um west
+       pin channel, sums across and up in the plan.
+     - layout check in CI; first floorplan run record
+   * - DR-10
+     - Hold padding of about 2,700 macro inputs was left out of the size
+       table and the outline.
+     - serious
+     - The planned size counts logic cells, buffers and ties aside. Hold
+       and tree buffers are budgeted in the outline, and macro hold is
+       planned in the clock tree first.
+     - synthesis cell counts per MACS in runs/; hold buffer count after
+       the tree
+   * - R-11
+     - Event 0x10 ends its fourth edge pass with ``seg_ready`` low, and
+       0x11's sort starts. If ``seg_trigger`` were driven from the array
+       record it would change from 0x10 to 0x11 while a word waits.
+     - serious
+     - The output keeps its own record (trigger number, counts, flags)
+       from the start of the fourth edge pass until the trailer is
+       accepted, and the next event's fourth edge pass waits for it.
+     - bench run ``backpressure``; stream stability assertion in every run
+   * - R-12
+     - A fabric reset just after a request is launched clears the
+       request's address and data before the core uses them, and the
+       toggle's return can look like a second request.
+     - serious
+     - The request toggle, address and data are loaded only at a launch
+       and are not cleared by the fabric reset. The core finishes the
+       access and the fabric side discards its acknowledge.
+     - bench run ``fabric_reset``; unit test ``run_control.sh``
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - failing case
+     - fix
+     - covered by
+   * - A single 32-bit write to a weight row had no defined outcome.
+     - The staging register commits the row on the write of its eighth
+       word, and either reset empties it.
+     - bench runs ``reload`` and ``ahb_errors``
+   * - AHB reads of the weight memory could collide with the cache loads.
+     - Configuration and weight accesses are served only while idle.
+     - bench run ``ahb_errors``
+   * - A dphi window wider than one bin silently lost edges.
+     - Such a write ends with ERROR.
+     - bench run ``ahb_errors``
+   * - The hit ID as frame position could pass 511 after drops.
+     - The hit ID has 10 bits.
+     - bench run ``overflow``
+   * - The superlayer table gave only first layers.
+     - It gives first and last layers.
+     - bench run ``b2b`` (unmapped layers)
+   * - The sort's worst case and the weight reload were not budgeted.
+     - Both are in the budget.
+     - bench run ``workload`` (``FIGURE event_cycles``)
+   * - Clock pins would face macro walls on the west edge.
+     - A 10 um west pin channel.
+     - layout check in CI
+   * - Chain 7 could end on a synchroniser's first stage.
+     - No chain ends on one.
+     - layout check in CI; sign-off crossings
+   * - The static drop was not estimated.
+     - Fed at the M9 pins, straps sized from the drop at the workload's
+       power.
+     - sign-off ir
