@@ -117,11 +117,11 @@ address  name          access class    fields
 0x004    STATUS        RO     always   [0] IDLE, [1] ingest busy, [2] array busy,
                                        [3] output busy, [4] RUN
 0x008    CLEAR         WO     always   writing [0] = 1 clears EVENT_COUNT and STICKY
-0x00C    EVENT_COUNT   RO     always   [15:0] trailers accepted since reset or clear
+0x00C    EVENT_COUNT   RO     always   [15:0] trailers accepted since reset or clear, wraps
 0x010    STICKY        RO     always   [0] hit overflow, [1] edge overflow,
                                        [2] layer drop, set by any accepted trailer
 0x014    LAST_EVENT    RO     always   [15:0] trigger, [26:16] segment count
-0x018    LAST_COUNTS   RO     always   [9:0] kept hits, [20:10] edges
+0x018    LAST_COUNTS   RO     always   [9:0] kept hits, [20:10] stored edges
 0x01C    LAST_DROPS    RO     always   [9:0] layer drops, [25:16] overflow drops
 0x020    THRESHOLD     RW     config   [7:0] score threshold (INT8), reset 0
 0x040    SUPERLAYER0   RW     config   [5:0] first layer, [13:8] last layer
@@ -151,8 +151,9 @@ been accepted. CTRL and CLEAR can always be written.
 Weight rows. A write of WSTAGE7 writes the whole staging register to row
 WADDR, clears the staging register and increments WADDR (modulo 64). Words
 not written since the last commit are written as zero. Either reset empties
-the staging register. A WINDOW write whose dphi field exceeds 32 ends with
-ERROR and leaves the register unchanged.
+the staging register. A read of WSTAGEk returns the staging word. A WINDOW
+write whose dphi field (bits [5:0]) exceeds 32 ends with ERROR and leaves
+the register unchanged.
 
 Window and threshold values are taken at the start of each event's sort, so
 they can only change between events.

@@ -77,7 +77,9 @@ The phi bin is ``phi[8:5]``, so each bin is 32 phi units wide. The bin index
 is ``16*s + phi[8:5]``, 0 to 159.
 
 Every hit word of a frame gets a hit ID, its position among the frame's hit
-words counted from 0 (kept and dropped hits alike, modulo 1024). Then:
+words counted from 0 (kept and dropped hits alike, modulo 1024). Headers and
+reserved words inside a frame are not counted. The superlayer table is used
+as each hit is taken. Then:
 
 - a hit on an unmapped layer is dropped and counts as a layer drop;
 - a mapped hit when 512 hits are already kept is dropped and counts as an
@@ -173,7 +175,9 @@ array computes four outputs from 16 INT8 inputs ``x[0..15]``:
     q[o]   = saturate y[o] to -128..127
     out[o] = max(q[o], 0)                                 (ReLU)
 
-ReLU is applied to every output except the score. The node coordinates are
+ReLU is applied to every output except the score. The accumulator cannot
+overflow, because the largest magnitude of a sum is 294,912, below 2^21.
+The node coordinates are
 used as INT8 features:
 
 - ``cphi = phi[8:2]`` (0 to 127),
@@ -213,7 +217,10 @@ x[13..15]   cphi, cz, csl of the destination
 In iterations 0 to 2 the four outputs form a message, which the scatter
 lanes add into the accumulator words of both end nodes: ``sum[k] =
 saturate(sum[k] + m[k])`` to the 16-bit signed range. Messages are never
-negative, so the order of the additions does not change any sum. In
+negative, so the order of the additions does not change any sum. Note that a
+sum of 512 or more already gives an aggregate of 127, so the 16-bit
+saturation and the negative side of the aggregate saturation cannot be seen
+at the ports. In
 iteration 3 output 0 without ReLU is the score, and nothing is scattered.
 
 Output. In the fourth edge pass every edge whose score is above
