@@ -363,7 +363,10 @@ Core reset alone:
   emptied;
 - every access that reaches the core side while it is in reset ends with
   the two-cycle ERROR response, including one already waiting in the
-  handshake.
+  handshake. The core side acknowledges it with an error flag, and its
+  acknowledge level follows the synchronised request level while in reset,
+  so no request appears after the release. No reset crosses between the
+  domains.
 
 Fabric reset alone:
 
@@ -373,6 +376,11 @@ Fabric reset alone:
   data, because those registers are only loaded at a launch. The core
   finishes it, and its acknowledge is discarded. A new access waits (with
   ``ahb_hreadyout`` low) until that acknowledge has arrived;
+- the first access launched after a fabric reset carries a mark, and the
+  core side empties the weight staging register before serving it. This is
+  how a fabric reset empties the staging register without a reset crossing
+  the domains. Words staged by an access launched before the reset are
+  emptied too;
 - events keep running.
 
 Minimum reset length. Each reset pin must stay low for at least 16 fabric
@@ -469,6 +477,8 @@ signal                              dir   meaning
 =================================== ===== ===========================================
 req_valid, req_write,               in    one access from the handshake
 req_addr[11:0], req_wdata[31:0]
+req_after_reset                     in    first access after a fabric reset: the
+                                          staging register is emptied first
 resp_valid, resp_rdata[31:0],       out   its response, one or more cycles later
 resp_error
 run, threshold[7:0]                 out   CTRL.RUN, THRESHOLD
@@ -500,6 +510,8 @@ f_done, f_rdata[31:0], f_error      out   one-cycle pulse with the response
 c_clk, c_rst_n                      in    core clock and synchronised reset
 c_req_valid, c_req_write,           out   to gnn_csr
 c_req_addr, c_req_wdata
+c_req_after_reset                   out   the access is the first launched after a
+                                          fabric reset
 c_resp_valid, c_resp_rdata,         in    from gnn_csr
 c_resp_error
 =================================== ===== ===========================================
