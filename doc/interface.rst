@@ -179,6 +179,11 @@ core reset, access waiting in handshake   ERROR
 core reset, access arriving during it     ERROR
 access starting one fabric cycle          served normally (the core synchroniser has released
 after rst_core_n rises                     before the request arrives)
+fabric reset in the first data-phase      the access is launched all the same, at the edge that
+cycle of a taken access                   ends that cycle, because the launch is one register;
+                                          the core performs it and its acknowledge is discarded
+fabric reset before the edge that ends    the access is not taken and never reaches the core
+its address phase
 fabric reset, access launched to core     the core finishes it; its acknowledge is discarded
 fabric reset, new access after release    waits until that acknowledge has arrived, then served
 both resets together                      both sides return to idle; no access is served
