@@ -1,0 +1,16 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 4
+SYNTH = gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_THREADS ?= 4
+PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# SIMULATION
+SIM_THREADS ?= 2
+SIM = poppy sim --threads $(SIM_THREADS) --seed $(SEED)
+SIM_RANDOM_START = --two-state=random:$(SEED) --two-state-module $(TOP)
+
+# EQUIVALENCE
+EQUIV_THREADS ?= 4
+EQUIV = bash tools/equiv.sh
