@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+# DESIGN
+TOP := nashik_gnn
+MACS ?= 32
+TEST ?= workload
+SEED ?= 1
+STATES ?= two
+BUILD := build
+CONFIG := signoff/$(TOP).toml
+SIGNOFF_CORES ?= 8
+
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(str(x) for x in $1))')
+RTL := $(call design,d["files"])
+MACROS := $(call design,d["macros"])
+CLOCKS := $(call design,[clock["port"] for clock in d["clocks"]])
+CORE_PERIOD_NS := $(call design,[d["clocks"][0]["period_ns"]])
+BENCH_TOP := $(call design,[d["bench"]["top"]])
+BENCH := $(call design,d["bench"]["files"])
+MACRO_MODELS := $(wildcard tb/macros/*.sv)
+CELL_MODELS := $(wildcard tb/cells/*.sv)
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# FLOW INTERFACE
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export NETLIST := $(BUILD)/synth/$(TOP).v
+export SDC_FUNC := constraints/func.sdc
+export SDC_SHIFT := constraints/shift.sdc
+export RESULTS := $(BUILD)/pnr
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, whatever their dates. The stamp is rewritten only
+# then, so make sees it as new only then.
+stamp = mkdir -p $(dir $1) && { sha256sum $2 < /dev/null; echo '$3'; } | sha256sum > $1.new \
+	&& { if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi; }
+
+.PHONY: FORCE
+FORCE:
+
+-include flow/pnr.mk
+
+PLACED_DEF ?= $(RESULTS)/place.def
+PLACED_NETLIST ?= $(RESULTS)/place.v
+FINAL_FILES ?= $(RESULTS)/final.def $(RESULTS)/final.gds
+
+# SYNTHESIS
+define synthesis
+$(BUILD)/$1/inputs.sha: FORCE
+	@$$(call stamp,$$@,$$(RTL) $$(CONSTRAINTS) tools/synth.tcl,$$(SYNTH) $$(MACROS) MACS=$2)
+
+$(BUILD)/$1/$(TOP).v: $(BUILD)/$1/inputs.sha
+	@echo "synthesis of $(TOP) with MACS=$2 in $$(@D)"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$$(@D) SYNTH_RTL="$$(RTL)" SYNTH_SDC=$$(SDC_FUNC) SYNTH_PARAMS=MACS=$2 \
+		SYNTH_MACROS="$$(MACROS)" SYNTH_THREADS=$$(SYNTH_THREADS) \
+		$$(SYNTH) > $$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
+endef
+
+$(eval $(call synthesis,synth,$(MACS)))
+$(foreach macs,32 36 40,$(eval $(call synthesis,synth_macs$(macs),$(macs))))
+
+.PHONY: synth count
+synth: $(NETLIST)
+	@python3 scripts/count_cells.py $<
+	@cat $(<D)/summary.txt
+
+count: $(foreach macs,32 36 40,$(BUILD)/synth_macs$(macs)/$(TOP).v)
+	@for netlist in $^; do python3 scripts/count_cells.py $$netlist; done
+
+# EQUIVALENCE
+EQUIV_ENV = EQUIV_TOP=$(TOP) EQUIV_RTL="$(RTL)" EQUIV_PARAMS=MACS=$(MACS) EQUIV_MACROS="$(MACROS)" \
+	EQUIV_CLOCKS="$(CLOCKS)" EQUIV_THREADS=$(EQUIV_THREADS)
+
+define equivalence
+$(BUILD)/equiv/$1/inputs.sha: $2 FORCE
+	@$$(call stamp,$$@,$$(RTL) $2 tools/equiv.sh,$$(EQUIV) MACS=$$(MACS))
+
+$(BUILD)/equiv/$1/passed: $(BUILD)/equiv/$1/inputs.sha
+	@echo "equivalence of $2 with the RTL in $$(@D)"
+	$$(EQUIV_ENV) $$(EQUIV) $2 $$(@D) $(BUILD)/synth/hints > $$(@D)/run.log 2>&1 || { tail -n 30 $$(@D)/run.log; exit 1; }
+	@tail -n 3 $$(@D)/run.log
+	@touch $$@
+endef
+
+$(eval $(call equivalence,synth,$(NETLIST)))
+$(eval $(call equivalence,place,$(PLACED_NETLIST)))
+
+.PHONY: equiv equiv-place
+equiv: $(BUILD)/equiv/synth/passed
+equiv-place: $(BUILD)/equiv/place/passed
+
+# SIMULATION
+# The design starts from random two-state values, as in the sign-off bench; STATES=four starts it
+# from x instead.
+.PHONY: sim
+sim:
+	@mkdir -p $(BUILD)/sim
+	$(SIM) $(if $(filter four,$(STATES)),,$(SIM_RANDOM_START)) $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH) --top $(BENCH_TOP) \
+		+test=$(TEST) $(PLUSARGS) +period_ns=$(CORE_PERIOD_NS) 2>&1 | tee $(BUILD)/sim/$(TEST).log
+	@! grep -q "BENCH FAIL" $(BUILD)/sim/$(TEST).log
+	@tail -n 1 $(BUILD)/sim/$(TEST).log | grep -q "BENCH PASS"
+
+# SIGN-OFF
+.PHONY: bench early signoff ci
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+signoff: $(NETLIST) $(FINAL_FILES)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+CI_STEPS := bench place check-layout equiv-place early
+
+.PHONY: ci-steps
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)

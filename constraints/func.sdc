@@ -1,0 +1,62 @@
+set constraints_dir [file dirname [info script]]
+
+# CLOCKS
+create_clock -name clk_core -period 888.8 [get_ports clk_core]
+create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
+
+# CASE ANALYSIS
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints_dir common.tcl]
+
+# HIT AND SEGMENT STREAMS
+set core_clock [at_mean_arrival clk_core]
+set stream_inputs [get_ports {hit_valid hit_last hit_data[*] seg_ready}]
+set stream_outputs [get_ports {hit_ready seg_valid seg_last seg_data[*] seg_trigger[*]}]
+set_input_delay {*}$core_clock -max 360 $stream_inputs
+set_input_delay {*}$core_clock -min 0 $stream_inputs
+set_output_delay {*}$core_clock -max 400 $stream_outputs
+set_output_delay {*}$core_clock -min 0 $stream_outputs
+
+# AHB-LITE SLAVE
+set fabric_clock [at_mean_arrival clk_fabric]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric_clock -max 1000 $ahb_inputs
+set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
+set_output_delay {*}$fabric_clock -max 1000 $ahb_outputs
+set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
+
+# SCAN CHAINS
+# Chains 0 to 6 are in the core domain and chain 7 in the fabric domain.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 360 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 400 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_clock -max 360 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_clock -max 400 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]
+
+# RESETS
+# Both reset pins are asynchronous and reach only the reset synchronisers, which assert at once and
+# release on the second clock edge. They get a bound of one core period in place of a budget, and no
+# hold check.
+set reset_ports [get_ports {rst_core_n rst_fabric_n}]
+set_max_delay 888.8 -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# CLOCK CROSSINGS
+# clk_core and clk_fabric are asynchronous. Every crossing is a two-stage synchroniser or data held
+# while a synchronised toggle qualifies it, so it gets a bound of one core period without latency in
+# place of a setup check, and no hold check. Clock groups would leave these paths unbounded.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
