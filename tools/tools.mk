@@ -9,6 +9,8 @@ PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 # SIMULATION
 SIM_THREADS ?= 2
 SIM = poppy sim --threads $(SIM_THREADS) --seed $(SEED)
+# Gate netlists run with the kit's cell models and without their specify blocks.
+SIM_NETLIST = -nospecify
 SIM_RANDOM_START = --two-state=random:$(SEED) --two-state-module $(TOP)
 
 # EQUIVALENCE
