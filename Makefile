@@ -43,6 +43,7 @@ stamp = mkdir -p $(dir $1) && { sha256sum $2 < /dev/null; echo '$3'; } | sha256s
 FORCE:
 
 -include flow/pnr.mk
+-include scripts/checks.mk
 
 PLACED_DEF ?= $(RESULTS)/place.def
 PLACED_NETLIST ?= $(RESULTS)/place.v
