@@ -5,6 +5,8 @@ SYNTH = gatesyn tools/synth.tcl
 # PLACE AND ROUTE
 PNR_THREADS ?= 4
 PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+# The tree builder takes the macros' clock-pin latency as a planned skew ahead of the registers.
+export TREE_OPTIONS := -latency_as_skew
 
 # SIMULATION
 SIM_THREADS ?= 2
