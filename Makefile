@@ -13,7 +13,7 @@ SEED ?= 1
 STATES ?= two
 BUILD := build
 CONFIG := signoff/$(TOP).toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 
 design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(str(x) for x in $1))')
 RTL := $(call design,d["files"])
@@ -47,7 +47,7 @@ FORCE:
 
 PLACED_DEF ?= $(RESULTS)/place.def
 PLACED_NETLIST ?= $(RESULTS)/place.v
-FINAL_FILES ?= $(RESULTS)/final.def $(RESULTS)/final.gds
+FINAL_FILES := $(RESULTS)/eco.def $(RESULTS)/eco.gds $(RESULTS)/eco.v
 
 # SYNTHESIS
 define synthesis
@@ -113,8 +113,29 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
+# OWN CHECKS OF THE FINAL LAYOUT
+# Sign-off does not measure these. Every check runs, and make signoff fails if any of them or the
+# sign-off command fails.
+OWN_CHECKS := check-layout-final scan-shift reset-x gather route-checks
+
+.PHONY: check-layout-final gather own-checks
+# Hold buffers and repair raise the utilization after placement, so the final layout is held to the
+# starting figure and a wider band.
+check-layout-final: $(FINAL_FILES)
+	python3 scripts/check_layout.py --def $(RESULTS)/eco.def --netlist $(NETLIST) --utilization 52 70
+
+gather:
+	BUILD_DIR=$(BUILD)/gather tests/gather/run.sh
+
+own-checks: $(FINAL_FILES)
+	@status=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECKED_DEF=$(RESULTS)/eco.def CHECKED_NETLIST=$(RESULTS)/eco.v \
+			SCAN_NETLIST=$(RESULTS)/eco.v SCAN_CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
+	done; exit $$status
+
 signoff: $(NETLIST) $(FINAL_FILES)
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 CI_STEPS := bench place check-layout equiv-place early
 

@@ -58,8 +58,12 @@ set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
 # The two domains stay asynchronous while shifting, and no chain crosses between them. Functional
-# crossings keep the bound of one core period without latency, and no hold check.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# crossings keep the bound of one core period without latency, and no hold check. The bounds start
+# at the registers, because scan_en carries a delay for each clock and its 2.0 ns budget could never
+# fit inside the crossing bound; its paths into either domain are timed against that domain's clock.
+set core_registers [all_registers -clock clk_core -clock_pins]
+set fabric_registers [all_registers -clock clk_fabric -clock_pins]
+set_max_delay 888.8 -ignore_clock_latency -from $core_registers -to [get_clocks clk_fabric]
+set_max_delay 888.8 -ignore_clock_latency -from $fabric_registers -to [get_clocks clk_core]
+set_false_path -hold -from $core_registers -to [get_clocks clk_fabric]
+set_false_path -hold -from $fabric_registers -to [get_clocks clk_core]

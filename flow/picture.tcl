@@ -7,7 +7,9 @@ foreach flavour $cell_flavours {
 foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
-read_def $results/4_place.def
+set picture_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$results/4_place.def"}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$results/placed.png"}]
+read_def $picture_def
 
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $results/placed.png
+  $picture

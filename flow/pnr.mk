@@ -6,10 +6,13 @@ LAYOUT_SETTINGS := flow/settings.tcl flow/pin_order.txt
 LAYOUT_CONSTRAINTS := $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.tcl)
 
 define layout_stage
-$(RESULTS)/$1.odb: flow/$1.tcl $2 $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS)
+$(RESULTS)/$1.sha: FORCE $2
+	@$$(call stamp,$$@,flow/$1.tcl $2 $(LAYOUT_SETTINGS) $(LAYOUT_CONSTRAINTS),$$(PNR))
+
+$(RESULTS)/$1.odb: $(RESULTS)/$1.sha
 	@mkdir -p $$(@D)
 	@echo "$1 in $$(@D)"
-	$$(PNR) $$< > $$(@D)/$1.log 2>&1 || { tail -n 30 $$(@D)/$1.log; exit 1; }
+	$$(PNR) flow/$1.tcl > $$(@D)/$1.log 2>&1 || { tail -n 30 $$(@D)/$1.log; exit 1; }
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(NETLIST)))
@@ -35,3 +38,89 @@ picture: $(RESULTS)/placed.png
 $(RESULTS)/placed.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 \
 		|| { tail -n 20 $(RESULTS)/picture.log; exit 1; }
+
+# CLOCK TREE, ROUTING AND ECO
+ROUTE_CONSTRAINTS := $(LAYOUT_CONSTRAINTS) $(SDC_SHIFT)
+ROUTED_DEF := $(RESULTS)/final.def
+ROUTED_NETLIST := $(RESULTS)/final.v
+
+define routing_stage
+$(RESULTS)/$1.sha: FORCE $2
+	@$$(call stamp,$$@,flow/$1.tcl $2 $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS),$$(PNR) $$(TREE_OPTIONS))
+
+$(RESULTS)/$1.odb: $(RESULTS)/$1.sha
+	@echo "$1 in $$(@D)"
+	@start=$$$$(date +%s); $$(PNR) flow/$1.tcl > $$(@D)/$1.log 2>&1 || { tail -n 30 $$(@D)/$1.log; exit 1; }; \
+		echo "$1 took $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/$1.time
+endef
+
+$(eval $(call routing_stage,5_cts,$(RESULTS)/4_place.odb))
+$(eval $(call routing_stage,6_route,$(RESULTS)/5_cts.odb))
+
+$(ROUTED_DEF) $(ROUTED_NETLIST): $(RESULTS)/6_route.odb
+	@test -f $@
+
+# GDS
+# The macros have no layout in the kit, so their cells stay empty.
+GDS_CELLS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_ALLOW_EMPTY := fake.*
+PYTHON_EXE ?= python3
+
+define gds_stream
+$2.sha: FORCE $1
+	@$$(call stamp,$$@,$1 flow/7_gds.py,$(GDS_LEFS) $(GDS_CELLS))
+
+$2: $2.sha
+	$$(PYTHON_EXE) flow/7_gds.py --def $1 --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
+		--cells $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --output $2 > $2.log 2>&1 || { tail -n 20 $2.log; exit 1; }
+	@tail -n 1 $2.log
+endef
+
+$(eval $(call gds_stream,$(ROUTED_DEF),$(RESULTS)/final.gds))
+
+# PICTURE OF THE ROUTED BLOCK
+.PHONY: routed-picture
+routed-picture: $(RESULTS)/routed.png
+
+$(RESULTS)/routed.png: $(ROUTED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+		> $(RESULTS)/routed_picture.log 2>&1 || { tail -n 20 $(RESULTS)/routed_picture.log; exit 1; }
+
+# ECO
+ECO_DEF := $(RESULTS)/eco.def
+
+$(eval $(call routing_stage,8_eco,$(RESULTS)/6_route.odb))
+
+$(ECO_DEF) $(RESULTS)/eco.v: $(RESULTS)/8_eco.odb
+	@test -f $@
+
+$(eval $(call gds_stream,$(ECO_DEF),$(RESULTS)/eco.gds))
+
+# OWN CHECKS OF THE ROUTED BLOCK
+# Sign-off does not measure these. Each script exits non-zero when its figure is out of bounds.
+CLOCK_SKEW_LIMIT_PS ?= 40
+CLOCK_LATENCY_LIMIT_PS ?= 360
+SLVT_LIMIT_PCT ?= 32
+CHECKED_DEF ?= $(ROUTED_DEF)
+CHECKED_NETLIST ?= $(ROUTED_NETLIST)
+
+.PHONY: route-checks clock-checks vt-check
+route-checks: clock-checks vt-check
+
+clock-checks: $(CHECKED_DEF)
+	@for corner in SS FF; do \
+		CLOCK_DEF=$(CHECKED_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$$corner CLOCK_SPEF=$(RESULTS)/clock_$$corner.spef \
+		CLOCK_MAX_SKEW=$(CLOCK_SKEW_LIMIT_PS) CLOCK_MAX_LATENCY=$(CLOCK_LATENCY_LIMIT_PS) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl > $(RESULTS)/clock_$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	grep -h "^clock tree" $(RESULTS)/clock_SS.log $(RESULTS)/clock_FF.log; \
+	grep -q "^clock tree: clk_core at SS" $(RESULTS)/clock_SS.log && grep -q "^clock tree: clk_core at FF" $(RESULTS)/clock_FF.log \
+		|| { tail -n 5 $(RESULTS)/clock_SS.log $(RESULTS)/clock_FF.log; exit 1; }; \
+	exit $$failed
+
+vt-check: $(CHECKED_NETLIST)
+	python3 scripts/vt_share.py $(CHECKED_NETLIST) --flavour SL --max-pct $(SLVT_LIMIT_PCT)

@@ -31,8 +31,28 @@ set core_clock clk_core
 set fabric_clock clk_fabric
 set synchroniser_module gnn_sync
 
+# CLOCK TREE
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_lead 30.0
+set clock_wire_layer M5
+set clock_layers M4-M7
+set clock_max_skew 40.0
+set clock_max_slew 60.0
+set setup_margin 10.0
+set hold_margin 10.0
+
+# ROUTING
+set layer_adjustments {M2 0.40 M3 0.30 M4-M7 0.15}
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# TIMING SCENES
+set corner_tags {slow SS fast FF}
+set modes_read {}
+
 # THREADS
 set place_threads 8
+set tree_threads 8
+set route_threads 8
 set other_threads 4
 
 proc read_libraries {} {
@@ -51,6 +71,75 @@ proc read_libraries {} {
   }
   foreach master $::macro_masters {
     read_liberty $::platform/lib/NLDM/$master.lib
+  }
+}
+
+# The slow and fast corners are timed together from the clock tree on, each with the macros' single view.
+proc read_scene_libraries {} {
+  read_lef $::tech_lef
+  foreach flavour $::cell_flavours {
+    read_lef $::platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $::macro_masters {
+    read_lef $::platform/lef/$master.lef
+  }
+
+  set macro_libraries [lmap master $::macro_masters {format %s/lib/NLDM/%s.lib $::platform $master}]
+  foreach {corner tag} $::corner_tags {
+    set files {}
+    foreach flavour $::cell_flavours {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend files [lindex [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*] 0]
+      }
+    }
+    foreach file $files {
+      read_liberty $file
+    }
+    set ::scene_libraries($corner) [concat $files $macro_libraries]
+  }
+  foreach file $macro_libraries {
+    read_liberty $file
+  }
+}
+
+# A mode read again, as after the clock tree, keeps its scenes.
+proc add_mode {mode file} {
+  set_mode $mode
+  read_constraints $file
+  if {$mode ni $::modes_read} {
+    foreach {corner tag} $::corner_tags {
+      define_scene ${mode}_$corner -mode $mode -liberty $::scene_libraries($corner)
+    }
+    lappend ::modes_read $mode
+  }
+  set_mode func
+}
+
+proc open_scenes {stage {tree_built 1}} {
+  read_scene_libraries
+  read_db $::results/$stage.odb
+  set ::clock_tree_built $tree_built
+  add_mode func $::env(SDC_FUNC)
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc report_scenes {} {
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    puts [format "%-12s setup %8.2f tns %10.1f hold %8.2f tns %10.1f" $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
   }
 }
 

@@ -8,8 +8,8 @@ size_ratio = 0.75
 
 [files]
 synth = "build/synth/nashik_gnn.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr/eco.def"
+gds = "build/pnr/eco.gds"
 
 # MODES
 [[mode]]
