@@ -1,0 +1,135 @@
+Nashik-GNN implementation notes
+===============================
+
+These notes give the physical plan of ``nashik_gnn``: the outline, the macro
+arrangement, the pins, the power grid, the clock trees and the margins, and
+how each size was derived. The scripts in ``flow/`` build exactly this, and
+find every object by query. Measured figures name their run in ``runs/``.
+
+Size
+----
+
+We count logic cells as sign-off's size check does, buffers and ties aside.
+The first synthesis gave 57,323 logic cells at MACS = 32 (r01), 61,828 at
+36 and 62,196 at 40. Every size is above the estimate of about 50,000, so
+MACS = 32 is the nearest and is kept. The planned size of the design is
+therefore about 57,000 logic cells, of which 14,851 are flops and 920 clock
+gates. The front end is the largest excess over the first plan: the bin
+table, the edge compactor and the candidate range compares.
+
+Tree, hold and repair buffers come on top. After routing the block holds
+67,588 standard cells, of which 5,514 are hold buffers (r03).
+
+Outline
+-------
+
+The core is sized from the synthesized cell area and the macro area at the
+starting utilization of 52%:
+
+.. code-block:: text
+
+    cells   9,394 um2      (r01 netlist)
+    macros  6,802 um2      (16 x 8.36 x 28.0, 4 x 8.93 x 42.0, 33.25 x 46.8)
+    core    (9,394 + 6,802) / 0.52 = 31,146 um2
+    aspect  2.0, long edge south
+    core    249.59 x 125.01 um, on the site and row grid
+    die     253.91 x 129.33 um
+
+The U needs at least the west channel, six slice widths and the east margin
+across, and the south band plus two slice pitches up. Both minimums are
+below the sized core, so the utilization sets the outline.
+
+Macros
+------
+
+A bank slice pairs node bank b (mirrored, MY, pins east) with accumulator
+bank b (R0, pins west) across a 16 um channel. The channel holds the slice's
+read stage, scatter lane, write multiplexers and the hold buffers of its
+macro inputs, so the one-cycle accumulate loop stays between the two pin
+edges. With 2 um halos a slice is about 37 um wide and 32 um tall.
+
+- Slices 0 and 1 stand up the west arm and 6 and 7 up the east arm, the
+  upper slice of each arm level with the north row.
+- Slices 2 to 5 sit along the north edge between the arms, with equal gaps.
+- The inside of the U holds the gather and scatter crossbars and the MAC
+  array, which runs on into the south band.
+- The south band is as tall as the weight macro (46.8 um) plus its halos.
+  From west to east it holds the weight macro (MY, pins east), the AHB-Lite
+  slave and CSRs, ingest, the two facing pairs of edge banks (MY and R0),
+  and the output.
+
+Every macro lies on the placement grid with a 2 um halo, and signals cross
+the macros on M5 to M7.
+
+Pins
+----
+
+The router pin order is committed in ``flow/pin_order.txt``, written from
+the port table of the interface specification. The south edge holds the
+AHB-Lite, hit and segment groups from west to east, each spread over the
+band zone of the logic that serves it. The west edge holds, from south to
+north: ``clk_fabric`` near the AHB block, ``rst_fabric_n``, the scan pins
+of chains 7 down to 0, ``scan_en``, ``rst_core_n`` and ``clk_core`` at
+mid-height. A 10 um west channel keeps the pins' first buffers clear of
+the west arm. The layout check holds the placed pins to that order.
+
+Power grid
+----------
+
+=========== ============= ============ ==========================================
+layer       width (um)    pitch (um)   role
+=========== ============= ============ ==========================================
+M1, M2      rail          row          cell rails
+M5          0.12          21.6         straps, also over the macros to reach
+                                       their M4 pins (10.8 um there)
+M6          0.288         21.6         straps
+M7          0.544         43.2         straps
+M8          1.6           86.4         straps
+M9          1.6           86.4         straps and the block's supply pins
+=========== ============= ============ ==========================================
+
+The vias from M6 upward are given a cut pitch, because the default arrays
+break the deck's cut spacing. The drop is fed at the M9 pins. The limit is
+3% on each rail at the workload's power, with the specification's macro
+power of 1.5 mW per 64x64, 2 mW per 256x34 and 4 mW for the weight macro.
+A first estimate of our own, from the macros' Liberty power (115 mW, three
+times the specification's figure), read 3.1% and 3.3%; sign-off's figure
+is in the run table.
+
+Clocks
+------
+
+Both trees start at the west pins. The macros' clock pins hang on the
+register tree, with a planned lead of about 30 ps ahead of the registers
+that drive their inputs, because the macro inputs need 55 ps of hold at
+every corner. The tree builder takes the lead as skew. Compared with no
+lead, this halved the hold misses before repair and saved about 530 hold
+buffers (r03).
+
+Tree wires are estimated on M5. The own clock check holds each tree to
+40 ps of skew and 360 ps of insertion delay at SS and FF. These bounds come
+from the port rule of sign-off (registers on port paths within 30 ps of the
+mean at ASAP7) and from the 400 ps output budget, of which the tree may
+take no more than the period less the budget and a register's delay.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by
+location after global placement into eight chains. Chains 0 to 6 hold the
+core domain's 14,745 flops, 2,106 or 2,107 each, and chain 7 the fabric
+domain's 102. The reset synchronisers' four flops are outside the chains.
+Every ICG's test enable is ``scan_en``, which gets a buffer tree of at most
+64 loads a net. ASAP7's scan flop has only an inverted output, so each
+stage inverts the shifted bit. The scan shift simulation
+(``make scan-shift``) checks every chain on the layout's netlist.
+
+Margins
+-------
+
+- Setup at SS is repaired to 10 ps of margin and hold at FF to 10 ps, in
+  func and shift together from the clock tree on.
+- SLVT cells are barred by the flow's settings, since timing closed with
+  LVT alone. The specification allows 32%.
+- Signals route on M2 to M7, leaving M1 to the cells' pins, and M8 and M9
+  to the chip's power.
