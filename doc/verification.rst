@@ -1,0 +1,101 @@
+Nashik-GNN verification
+=======================
+
+The design is verified against a bit-exact reference model written from
+the specification (``model/gnn_model.py``). The model's generator
+(``model/gen_cases.py``) writes each case's configuration, input words and
+expected output words into ``tests/cases/``. The top-level testbench
+(``tb/nashik_gnn_tb.sv``) was written from the specification and the
+interface specification alone, without reading the RTL. It drives the
+case files through the ports, compares every output word with the model's,
+and checks the stream and bus rules in every run.
+
+Top-level testbench
+-------------------
+
+Each run is selected by ``+test=NAME``. Every run checks that a waiting
+segment word, its ``seg_last`` and its ``seg_trigger`` do not change until
+taken, that ``hit_ready`` and ``seg_valid`` are low while the core is in
+reset, and that the bus never hangs. A watchdog ends a stuck run with
+``BENCH FAIL``.
+
+=============== =========================================================== ==============
+run             checks                                                      finding
+=============== =========================================================== ==============
+workload        four back-to-back events of 512 hits and 1,024 edges with   throughput
+                ``seg_ready`` high; prints ``FIGURE event_cycles``, the
+                worst interval between trailers, at most 15,000
+b2b             four events with different trigger numbers and drops;       DR-1
+                ``seg_trigger`` on every word and trailer; random ready
+reload          RUN cleared with the next frame queued; config accesses     DR-2
+                refused until idle; accepted frames finish with the old
+                weights, later frames use the new ones
+dense           256 hits against 256 in one bin pair; prints               DR-3
+                ``FIGURE dense_cycles``, at most 15,000
+core_reset      core reset in mid-frame and in a late pass with the next    DR-4
+                frame half taken; no false trigger, no trailer of a dropped
+                event, the next whole frame right
+ahb_reset       core reset, fabric reset and both, asserted in each fabric  DR-5, DR-6
+                cycle of a pending read and write at the minimum length;
+                the outcome of each case in "Where requests meet"; an
+                access in the first cycle after each reset
+fabric_reset    CTRL write with ``rst_fabric_n`` falling 0.5 ns after the   R-12
+                launch while events run; the write is performed once
+overflow        hit and edge overflow, drops, trailer flags, LAST and       minor
+                STICKY registers, hit IDs past 511
+empty           empty frames, words before the first header, frames with    minor
+                no segment, CLEAR racing a trailer
+ahb_errors      every ERROR case and its two-cycle shape; nothing changes;  minor
+                reset value of every register
+backpressure    ``seg_ready`` low for long stretches, also while a trailer  R-11
+                waits and the next frame is sorted
+resets_random   both resets at the minimum length, alone and together, at  DR-6
+                random times with bus traffic; a clean event after each
+=============== =========================================================== ==============
+
+All twelve runs pass in Verilator, as the sign-off command builds them, and
+in the project's simulator (``make sim TEST=name``). The twelve take about
+4 s of CPU together after a build of about half a minute.
+
+Unit and block tests
+--------------------
+
+=============================== ===============================================================
+test                            checks
+=============================== ===============================================================
+``tests/units/run_control.sh``  AHB-Lite slave, handshake and CSRs with both clocks: register
+                                map, every error, idle-only access, staging, and each reset in
+                                every fabric cycle of a pending access (3,453 checks a seed)
+``tests/units/run_frontend.sh`` ingest, sorter and edge builder against the specification's
+                                rules, the edge builder against its loop, literally
+``tests/gather/run.sh``         the read-to-operand latency of each of the eight node banks,
+                                measured from the data that lands; 5 cycles at 32, 36 and 40
+``make scan-shift``             a pattern through each of the eight chains of the layout's
+                                netlist, every chained flop probed
+``make reset-x``                every control output known after both resets from an unknown
+                                start, and a first AHB access served
+``python3 -m unittest``         the reference model's rules on hand-worked examples
+(in ``model/``)
+=============================== ===============================================================
+
+Each of these was seen to fail on a bad input: a flipped expected value, a
+wrong expected latency, swapped or reordered chain links, a run without the
+random start of the handshake, and broken copies of the model.
+
+What is not covered
+-------------------
+
+- The reset-from-unknown run starts the handshake and the synchronisers
+  (``gnn_cdc_handshake``, ``gnn_sync``) from random values, because their
+  request, acknowledge and held registers are not reset by design. Their
+  own recovery from an unknown state is therefore not shown in four
+  states. The registers of ``gnn_cdc_handshake`` that do have a reset are
+  also started at random in that run.
+- The 16-bit saturation of the sums and the negative side of the
+  aggregate saturation cannot be seen at the ports (see the
+  specification's interaction network), so only the model's unit tests
+  cover them.
+- Metastability is not modelled. The crossings rest on their structure,
+  which sign-off's crossings check holds.
+- The scan test shifts only. Capture is not a sign-off mode and is not
+  simulated.
