@@ -6,7 +6,7 @@ in it. They worked concrete cases through it and reported only faults they
 could show. A second reading of the plan added R-11 and R-12. Each fault
 below is fixed in the specification, and the last column names the test or
 run that covers it. Bench runs are the ``+test=`` runs of the top-level
-testbench (doc/verification.rst).
+testbench (Nashik-GNN verification, section "Top-level testbench").
 
 Serious findings
 ----------------

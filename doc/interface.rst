@@ -6,7 +6,7 @@ valid/ready streams on ``clk_core``, and an AHB-Lite slave on
 ``clk_fabric``. Every output is driven by a register, gated only by the
 reset synchroniser of its domain, and every input lands in a register, so
 no path runs from port to port. The function behind these ports is in the
-specification (doc/specification.rst).
+specification (Nashik-GNN specification).
 
 Ports
 -----

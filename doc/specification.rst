@@ -13,7 +13,7 @@ each must keep up with a 75 kHz accept rate.
 The block is one flat level, ``nashik_gnn``, in ASAP7 at 1.125 GHz at the
 slow corner (SS, 0.63 V, 100 C). It holds about 50,000 standard cells and
 21 SRAM macros. The ports, registers, word formats and every case where two
-requests meet are in the interface specification (doc/interface.rst). This
+requests meet are in the Nashik-GNN interface specification. This
 document gives the function, the arithmetic, the pipelines, the clocking
 and resets, and the physical plan. Numbers that verification needs are
 given once, here or there.
@@ -519,11 +519,28 @@ c_resp_error
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1 with its long edge south. At 52%
-starting utilization the first estimate is a core of about 242 x 123 um.
-The bank slices form a U open to the south around the gather and scatter
-crossbars, with the MAC array inside it. The south band holds the weight
-memory, the AHB slave and CSRs at the west end, ingest in the middle, the
-edge builder and edge banks next to the array, and the output at the east
-end. The physical plan, with the sums across and up, is in the floorplan
-section of the implementation notes (doc/implementation.rst).
+The outline is a rectangle of about 2:1 with its long edge south, sized
+from the synthesized area at 52% starting utilization: 249.59 x 125.01 um
+of core. The bank slices form a U open to the south around the gather and
+scatter crossbars, with the MAC array inside it. The south band holds the
+weight memory, the AHB slave and CSRs at the west end, ingest in the
+middle, the edge builder and edge banks next to the array, and the output
+at the east end. The sums across and up are derived in the Nashik-GNN
+implementation notes (sections "Outline" and "Macros").
+
+Size
+----
+
+The planned size counts logic cells, buffers and ties aside, as sign-off's
+size check does. The first synthesis gave 57,323 logic cells at MACS = 32,
+61,828 at 36 and 62,196 at 40. Every size is above the estimate of about
+50,000, so MACS = 32 is the nearest and is kept, and the planned size is
+corrected to about 57,000 logic cells. Tree, hold and repair buffers come
+on top and are budgeted in the outline.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
