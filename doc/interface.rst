@@ -139,8 +139,10 @@ address  name          access class    fields
 0x15C    WREAD7        RO     config   word 7
 ======== ============= ====== ======== ===================================================
 
-The LAST registers and STICKY are loaded as a trailer is accepted. Unused
-bits read as zero and are ignored on writes.
+The LAST registers and STICKY are loaded as a trailer is accepted, and reset
+to zero with EVENT_COUNT. WSTAGE7 reads as zero, because its write commits
+and clears the staging register. Unused bits read as zero and are ignored
+on writes.
 
 Configuration class. The registers marked config, and the weight memory
 behind them, can be read and written only while the engine is idle. Any
