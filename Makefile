@@ -108,7 +108,7 @@ sim:
 # SIGN-OFF
 .PHONY: bench early signoff ci
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
