@@ -14,7 +14,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-set strap_pitch [expr {20 * $row_height}]
+# Straps every ten rows: at twenty, the static drop reached 3.4% on VDD in the slice channels of the
+# north row, where the macros cut the M5 and M6 straps.
+set strap_pitch [expr {10 * $row_height}]
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -34,7 +36,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 # The core straps stop half a halo from a macro, so that the rails at the edge of its halo still meet one.
 define_pdn_grid -name macros -macro -cells $macro_masters -halo [expr {$macro_halo / 2}] -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch [expr {$strap_pitch / 2}] -offset [expr {$strap_pitch / 8}]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
