@@ -1,0 +1,17 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup at SS in the
+func mode, hold is the worst hold slack at FF over both modes, and area is
+the standard-cell area. Each run has a record beside this file.
+
+===== ================ ========== ========= ========= ======== ===== ============ ========================================
+run   stage reached    WNS (ps)   TNS (ps)  hold (ps) overflow DRC   area (um2)   decided
+===== ================ ========== ========= ========= ======== ===== ============ ========================================
+r01   synthesis        -36.9 (e)  n/a       n/a       n/a      n/a   9,394        MACS = 32, the nearest to 50,000 cells
+r02   placement        +1.7       0         n/a       n/a      n/a   9,394        the U floorplan and pin zones stand
+r03   routed, GDS      +35.9      0         +7.8      0        0     11,274       macro clock lead; shift crossings wrong
+r04   sign-off         +34.7      0         +8.2      0        0     11,280       static drop 3.44% on VDD; grid denser
+===== ================ ========== ========= ========= ======== ===== ============ ========================================
+
+(e): the synthesis tool's layout estimate, before placement and repair.
