@@ -14,6 +14,8 @@ STATES ?= two
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES ?= 4
+# make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(str(x) for x in $1))')
 RTL := $(call design,d["files"])
@@ -134,7 +136,7 @@ own-checks: $(FINAL_FILES)
 	done; exit $$status
 
 signoff: $(NETLIST) $(FINAL_FILES)
-	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 CI_STEPS := bench place check-layout equiv-place early
