@@ -30,15 +30,20 @@ b2b             four events with different trigger numbers and drops;       DR-1
 reload          RUN cleared with the next frame queued; config accesses     DR-2
                 refused until idle; accepted frames finish with the old
                 weights, later frames use the new ones
-dense           256 hits against 256 in one bin pair; prints               DR-3
-                ``FIGURE dense_cycles``, at most 15,000
+dense           256 hits against 256 in one bin pair; prints                DR-3
+                ``FIGURE dense_cycles``, at most 15,000; then an event
+                whose 1,024 edges all run from node bank 4 to node
+                bank 5, so that two scatter lanes take every message,
+                also at most 15,000 cycles
 core_reset      core reset in mid-frame and in a late pass with the next    DR-4
                 frame half taken; no false trigger, no trailer of a dropped
                 event, the next whole frame right
 ahb_reset       core reset, fabric reset and both, asserted in each fabric  DR-5, DR-6
                 cycle of a pending read and write at the minimum length;
                 the outcome of each case in "Where requests meet"; an
-                access in the first cycle after each reset
+                access in the first cycle after each reset; every staged
+                weight word emptied by each reset, also in the row
+                committed next
 fabric_reset    CTRL write with ``rst_fabric_n`` falling 0.5 ns after the   R-12
                 launch while events run; the write is performed once
 overflow        hit and edge overflow, drops, trailer flags, LAST and       minor
@@ -49,7 +54,7 @@ ahb_errors      every ERROR case and its two-cycle shape; nothing changes;  mino
                 reset value of every register
 backpressure    ``seg_ready`` low for long stretches, also while a trailer  R-11
                 waits and the next frame is sorted
-resets_random   both resets at the minimum length, alone and together, at  DR-6
+resets_random   both resets at the minimum length, alone and together, at   DR-6
                 random times with bus traffic; a clean event after each
 =============== =========================================================== ==============
 
