@@ -30,7 +30,10 @@ module nashik_gnn #(
   output logic [7:0]  scan_out
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  // A lane's credits must cover the round trip from issue to the lane's pop, about 18 cycles, at
+  // one message a cycle: an event whose edges all join one node bank sends two messages an edge to
+  // one lane. With 8 such an event took 22,265 cycles.
+  localparam int QUEUE_DEPTH = 32;
   localparam int OUT_DEPTH = 16;
 
   generate
