@@ -295,10 +295,12 @@ stages so that the schedule is the same for all, and after issue there is
 no handshake. The issue stage reads two node banks in a cycle when the two
 ends of an edge lie in different banks, and one otherwise. It holds back on
 the scatter-queue and output-FIFO credits, so nothing in flight is ever
-refused.
+refused. Each lane's credits cover the round trip of about 18 cycles
+from issue to the lane at one message a cycle, which an event whose edges
+all join one node bank needs.
 
 Scatter lanes. One lane serves each accumulator bank and sits at its pins.
-A lane has a queue that takes two messages a cycle, a read of the
+A lane has a queue of 32 messages that takes two messages a cycle, a read of the
 accumulator word, a one-cycle 16-bit saturating add over the four sums and
 the write. A bypass forwards every sum still in flight, so back-to-back
 updates to one node never stall.
@@ -534,8 +536,11 @@ Size
 The planned size counts logic cells, buffers and ties aside, as sign-off's
 size check does. The first synthesis gave 57,323 logic cells at MACS = 32,
 61,828 at 36 and 62,196 at 40. Every size is above the estimate of about
-50,000, so MACS = 32 is the nearest and is kept, and the planned size is
-corrected to about 57,000 logic cells. Tree, hold and repair buffers come
+50,000, so MACS = 32 is the nearest and is kept. The scatter queues
+then grew from 8 to 32 messages, because an event whose edges all join one
+node bank missed the cycle limit with 8, and the design came to 69,755
+logic cells (21,443 flops). The planned size is corrected to about 70,000
+logic cells. Tree, hold and repair buffers come
 on top and are budgeted in the outline.
 
 RTL freeze
