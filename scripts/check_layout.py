@@ -259,7 +259,9 @@ def main():
         return width * height
 
     macro_area = sum(area(entry["master"]) for entry in macros.values())
-    cell_area = sum(area(entry["master"]) for entry in cells.values())
+    # Fill and decap cells of a routed layout are left out, as in sign-off's utilization.
+    cell_area = sum(area(entry["master"]) for entry in cells.values()
+                    if not entry["master"].startswith(("FILLER", "DECAP")))
     placed = 100 * (cell_area + macro_area) / core_area
     target = float(settings["utilization"])
     synthesized = 0.0
