@@ -12,13 +12,13 @@ Size
 We count logic cells as sign-off's size check does, buffers and ties aside.
 The first synthesis gave 57,323 logic cells at MACS = 32 (r01), 61,828 at
 36 and 62,196 at 40. Every size is above the estimate of about 50,000, so
-MACS = 32 is the nearest and is kept. The planned size of the design is
-therefore about 57,000 logic cells, of which 14,851 are flops and 920 clock
-gates. The front end is the largest excess over the first plan: the bin
-table, the edge compactor and the candidate range compares.
+MACS = 32 is the nearest and is kept. The scatter queues then grew from 8
+to 32 messages a lane (r06), and the design came to 69,755 logic cells, of
+which 21,443 are flops and 1,880 clock gates. That is within the
+specification's bar of 1.5 times the estimate (75,000), with little room.
 
-Tree, hold and repair buffers come on top. After routing the block holds
-67,588 standard cells, of which 5,514 are hold buffers (r03).
+Tree, hold and repair buffers come on top, about 13,000 cells after
+routing (r06).
 
 Outline
 -------
@@ -28,12 +28,11 @@ starting utilization of 52%:
 
 .. code-block:: text
 
-    cells   9,394 um2      (r01 netlist)
+    cells   11,733 um2     (r06 netlist)
     macros  6,802 um2      (16 x 8.36 x 28.0, 4 x 8.93 x 42.0, 33.25 x 46.8)
-    core    (9,394 + 6,802) / 0.52 = 31,146 um2
+    core    (11,733 + 6,802) / 0.52 = 35,644 um2
     aspect  2.0, long edge south
-    core    249.59 x 125.01 um, on the site and row grid
-    die     253.91 x 129.33 um
+    core    267.03 x 133.65 um, on the site and row grid
 
 The U needs at least the west channel, six slice widths and the east margin
 across, and the south band plus two slice pitches up. Both minimums are
@@ -80,21 +79,22 @@ Power grid
 layer       width (um)    pitch (um)   role
 =========== ============= ============ ==========================================
 M1, M2      rail          row          cell rails
-M5          0.12          21.6         straps, also over the macros to reach
-                                       their M4 pins (10.8 um there)
-M6          0.288         21.6         straps
-M7          0.544         43.2         straps
-M8          1.6           86.4         straps
-M9          1.6           86.4         straps and the block's supply pins
+M5          0.12          10.8         straps, also over the macros to reach
+                                       their M4 pins
+M6          0.288         10.8         straps
+M7          0.544         21.6         straps
+M8          1.6           43.2         straps
+M9          1.6           43.2         straps and the block's supply pins
 =========== ============= ============ ==========================================
 
 The vias from M6 upward are given a cut pitch, because the default arrays
 break the deck's cut spacing. The drop is fed at the M9 pins. The limit is
 3% on each rail at the workload's power, with the specification's macro
 power of 1.5 mW per 64x64, 2 mW per 256x34 and 4 mW for the weight macro.
-A first estimate of our own, from the macros' Liberty power (115 mW, three
-times the specification's figure), read 3.1% and 3.3%; sign-off's figure
-is in the run table.
+At twice these pitches sign-off read 3.44% on VDD, worst in the slice
+channels of the north row where the macros cut the M5 and M6 straps
+(r04). At these pitches it read 0.86% on VDD and 0.91% on VSS (r05), with
+181.7 mW of workload power at TT before the scatter queues grew.
 
 Clocks
 ------
@@ -117,8 +117,8 @@ Scan
 
 Flops are swapped for scan flops after the floorplan and stitched by
 location after global placement into eight chains. Chains 0 to 6 hold the
-core domain's 14,745 flops, 2,106 or 2,107 each, and chain 7 the fabric
-domain's 102. The reset synchronisers' four flops are outside the chains.
+core domain's 21,337 flops, 3,048 or 3,049 each, and chain 7 the fabric
+domain's 102 (r06). The reset synchronisers' four flops are outside the chains.
 Every ICG's test enable is ``scan_en``, which gets a buffer tree of at most
 64 loads a net. ASAP7's scan flop has only an inverted output, so each
 stage inverts the shifted bit. The scan shift simulation

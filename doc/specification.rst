@@ -522,7 +522,7 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 2:1 with its long edge south, sized
-from the synthesized area at 52% starting utilization: 249.59 x 125.01 um
+from the synthesized area at 52% starting utilization: 267.03 x 133.65 um
 of core. The bank slices form a U open to the south around the gather and
 scatter crossbars, with the MAC array inside it. The south band holds the
 weight memory, the AHB slave and CSRs at the west end, ingest in the

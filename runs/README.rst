@@ -12,6 +12,10 @@ r01   synthesis        -36.9 (e)  n/a       n/a       n/a      n/a   9,394      
 r02   placement        +1.7       0         n/a       n/a      n/a   9,394        the U floorplan and pin zones stand
 r03   routed, GDS      +35.9      0         +7.8      0        0     11,274       macro clock lead; shift crossings wrong
 r04   sign-off         +34.7      0         +8.2      0        0     11,280       static drop 3.44% on VDD; grid denser
+r05   whole sign-off   +38.2 (f)  0         +8.5 (f)  0        0     11,280       drop 0.86%; bench draft failed dense
+r06   routed, GDS      +29.0 (f)  0         +7.0 (f)  0        0     11,733 (s)   32 scatter credits: one-lane event 14,616
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
+(f): the router's own extraction at the end of the flow.
+(s): synthesized cell area; the routed area is in the record.
