@@ -104,3 +104,9 @@ What is not covered
   which sign-off's crossings check holds.
 - The scan test shifts only. Capture is not a sign-off mode and is not
   simulated.
+- Three mutants survive. Two change no output: ``s1_end``'s reset value
+  in ingest (the state machine is still idle when the stray pulse arrives)
+  and the sorter's skid load in a stall (the banks hold their read data),
+  each shown by an equivalence proof of the unit against the mutant. The
+  third raises ``seg_last`` only while ``seg_valid`` is low, which the
+  interface specification does not rule out.
