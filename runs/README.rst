@@ -14,6 +14,7 @@ r03   routed, GDS      +35.9      0         +7.8      0        0     11,274     
 r04   sign-off         +34.7      0         +8.2      0        0     11,280       static drop 3.44% on VDD; grid denser
 r05   whole sign-off   +38.2 (f)  0         +8.5 (f)  0        0     11,280       drop 0.86%; bench draft failed dense
 r06   routed, GDS      +29.0 (f)  0         +7.0 (f)  0        0     11,733 (s)   32 scatter credits: one-lane event 14,616
+r07   sign-off, part   pass       0         +7.0      0        n/a   11,733 (s)   16 checks passed; run unfinished
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
