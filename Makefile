@@ -118,7 +118,7 @@ early: $(PLACED_DEF)
 # OWN CHECKS OF THE FINAL LAYOUT
 # Sign-off does not measure these. Every check runs, and make signoff fails if any of them or the
 # sign-off command fails.
-OWN_CHECKS := check-layout-final scan-shift reset-x gather route-checks
+OWN_CHECKS := check-layout-final scan-shift reset-x gather route-checks views
 
 .PHONY: check-layout-final gather own-checks
 # Hold buffers and repair raise the utilization after placement, so the final layout is held to the
