@@ -79,12 +79,12 @@ Power grid
 layer       width (um)    pitch (um)   role
 =========== ============= ============ ==========================================
 M1, M2      rail          row          cell rails
-M5          0.12          10.8         straps, also over the macros to reach
+M5          0.12          2.7          straps, also over the macros to reach
                                        their M4 pins
-M6          0.288         10.8         straps
-M7          0.544         21.6         straps
-M8          1.6           43.2         straps
-M9          1.6           43.2         straps and the block's supply pins
+M6          0.288         2.7          straps
+M7          0.544         5.4          straps
+M8          1.6           10.8         straps
+M9          1.6           10.8         straps and the block's supply pins
 =========== ============= ============ ==========================================
 
 The vias from M6 upward are given a cut pitch, because the default arrays
