@@ -79,13 +79,18 @@ test                            checks
                                 netlist, every chained flop probed
 ``make reset-x``                every control output known after both resets from an unknown
                                 start, and a first AHB access served
+``make views``                  every hand-off view against the layout's ports and outline,
+                                and each fast timing view at least 5% faster than the slow one
+                                on every clock-to-output arc and minimum period
 ``python3 -m unittest``         the reference model's rules on hand-worked examples
 (in ``model/``)
 =============================== ===============================================================
 
 Each of these was seen to fail on a bad input: a flipped expected value, a
 wrong expected latency, swapped or reordered chain links, a run without the
-random start of the handshake, and broken copies of the model.
+random start of the handshake, broken copies of the model, a renamed pin in
+a timing view, and a fast view written with both corners loaded, whose
+minimum periods were the slow corner's.
 
 What is not covered
 -------------------

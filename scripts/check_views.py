@@ -128,7 +128,7 @@ def all_pins(cell):
 
 
 def clock_to_output(cell):
-    """Largest delay of each output arc launched by a clock edge, keyed by (output, clock)."""
+    """Largest delay of each output arc launched by a clock edge, keyed by (output, clock, early or late)."""
     arcs = {}
     for pin in all_pins(cell):
         if pin["attributes"].get("direction") != "output":
@@ -139,9 +139,21 @@ def clock_to_output(cell):
             delays = [table_maximum(table) for table in timing["groups"]
                       if table["type"] in ("cell_rise", "cell_fall")]
             delays = [delay for delay in delays if delay is not None]
+            # The view puts the early delays in the groups with an sdf_cond.
+            kind = "early" if "sdf_cond" in timing["attributes"] else "late"
             if delays:
-                arcs[(pin["names"][0], timing["attributes"].get("related_pin"))] = max(delays)
+                arcs[(pin["names"][0], timing["attributes"].get("related_pin"), kind)] = max(delays)
     return arcs
+
+
+def minimum_periods(cell):
+    periods = {}
+    for pin in children(cell, "pin"):
+        for timing in children(pin, "timing"):
+            if timing["attributes"].get("timing_type") == "minimum_period":
+                values = [table_maximum(table) for table in timing["groups"]]
+                periods[(pin["names"][0], "minimum period", "late")] = max(v for v in values if v is not None)
+    return periods
 
 
 def liberty_pins(cell):
@@ -175,12 +187,17 @@ for mode in MODES:
         arcs = clock_to_output(cell)
         if not arcs:
             fail(f"{path.name}: no clock-to-output arc")
-        timing_views[(mode, corner)] = arcs
+        periods = minimum_periods(cell)
+        if len(periods) != 2:
+            fail(f"{path.name}: a minimum period for both clocks expected, found {len(periods)}")
         print(f"{path.name}: {len(pins)} pins, {len(arcs)} clock-to-output arcs, "
-              f"largest {max(arcs.values(), default=0):.1f}")
+              f"largest {max(arcs.values(), default=0):.1f}, minimum periods "
+              + ", ".join(f"{key[0]} {value:.1f}" for key, value in sorted(periods.items())))
+        arcs.update(periods)
+        timing_views[(mode, corner)] = arcs
 
 # The fast view must carry the fast corner's delays, since a slow clock-to-output there hides hold
-# misses at the top level.
+# misses at the top level. A view written with both corners loaded showed it in its minimum periods.
 for mode in MODES:
     slow = timing_views.get((mode, "SS"))
     fast = timing_views.get((mode, "FF"))
@@ -190,11 +207,12 @@ for mode in MODES:
     if len(common) != len(slow) or len(common) != len(fast):
         fail(f"{mode}: the SS and FF views have different clock-to-output arcs")
     ratios = [fast[arc] / slow[arc] for arc in common if slow[arc] > 0]
-    slower = [arc for arc in common if fast[arc] >= slow[arc]]
+    slower = [arc for arc in common if fast[arc] >= 0.95 * slow[arc]]
     median = statistics.median(ratios) if ratios else 1.0
-    print(f"{mode}: FF/SS clock-to-output median ratio {median:.2f} over {len(ratios)} arcs")
+    print(f"{mode}: FF/SS ratio from {min(ratios, default=1):.2f} to {max(ratios, default=1):.2f}")
+    print(f"{mode}: FF/SS median ratio {median:.2f} over {len(ratios)} arcs and periods")
     if slower:
-        fail(f"{mode}: {len(slower)} FF arcs are not faster than SS, first {slower[0]}")
+        fail(f"{mode}: {len(slower)} FF arcs are not 5% faster than SS, first {slower[0]}")
     if median > args.max_ratio:
         fail(f"{mode}: FF/SS median ratio {median:.2f} above {args.max_ratio}")
 
