@@ -135,7 +135,7 @@ own-checks: $(FINAL_FILES)
 			SCAN_NETLIST=$(RESULTS)/eco.v SCAN_CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	done; exit $$status
 
-signoff: $(NETLIST) $(FINAL_FILES)
+signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

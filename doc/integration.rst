@@ -11,7 +11,10 @@ Views
 
 ``make views`` builds every view from the final layout into
 ``build/views/`` and checks them together with ``scripts/check_views.py``.
-``make signoff`` builds and checks them too.
+``make signoff`` builds and checks them too. The LEF and the four Liberty
+views are also committed in ``views/`` (``make update-views`` copies
+them there), and sign-off holds the committed files equal to the built
+ones.
 
 =============================== ==============================================
 file                            contents

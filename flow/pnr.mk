@@ -157,6 +157,12 @@ $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: views
-views: $(foreach name,layout $(TIMING_VIEWS),$(VIEWS)/$(name).done) $(VIEWS)/$(TOP).gds $(VIEWS)/pin_order.txt
+VIEW_FILES := $(foreach name,layout $(TIMING_VIEWS),$(VIEWS)/$(name).done) $(VIEWS)/$(TOP).gds $(VIEWS)/pin_order.txt
+
+.PHONY: views update-views
+views: $(VIEW_FILES)
 	python3 scripts/check_views.py --views $(VIEWS) --top $(TOP) --def $(RESULTS)/eco.def
+
+# The LEF and Liberty views are committed in views/, and sign-off holds them equal to the built ones.
+update-views: views
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_*.lib views/

@@ -76,3 +76,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 workload = "test=workload"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/nashik_gnn.lef"
+built = "build/views/nashik_gnn.lef"
+
+[[rebuilt]]
+committed = "views/nashik_gnn_*.lib"
+built = "build/views/nashik_gnn_*.lib"
