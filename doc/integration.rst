@@ -102,7 +102,7 @@ block leaves outside after the data leaves its pin. The port loads are
 The resets are asynchronous and reach only the reset synchronisers. They
 are bounded to one core period and have no hold check. In functional mode
 ``scan_en`` must be held at 0. In shift mode both clocks run at 100 MHz
-from the tester.
+from the tester, and every port has 2.0 ns of input and output budget.
 
 Limits of the views
 -------------------
