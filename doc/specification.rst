@@ -474,29 +474,29 @@ edge_wr_data[135:0]
 gnn_csr
 ~~~~~~~
 
-=================================== ===== ===========================================
-signal                              dir   meaning
-=================================== ===== ===========================================
-req_valid, req_write,               in    one access from the handshake
+===================================== ===== ===========================================
+signal                                dir   meaning
+===================================== ===== ===========================================
+req_valid, req_write,                 in    one access from the handshake
 req_addr[11:0], req_wdata[31:0]
-req_after_reset                     in    first access after a fabric reset: the
-                                          staging register is emptied first
-resp_valid, resp_rdata[31:0],       out   its response, one or more cycles later
+req_after_reset                       in    first access after a fabric reset: the
+                                            staging register is emptied first
+resp_valid, resp_rdata[31:0],         out   its response, one or more cycles later
 resp_error
-run, threshold[7:0]                 out   CTRL.RUN, THRESHOLD
-sl_first[59:0], sl_last[59:0]       out   SUPERLAYER table
-win_dphi[53:0], win_dz[62:0]        out   WINDOW table
-wmem_en, wmem_we, wmem_addr[5:0],   out   weight memory port, used only while idle
+run, threshold[7:0]                   out   CTRL.RUN, THRESHOLD
+sl_first[59:0], sl_last[59:0]         out   SUPERLAYER table
+win_dphi[53:0], win_dz[62:0]          out   WINDOW table
+wmem_en, wmem_we, wmem_addr[5:0],     out   weight memory port, used only while idle
 wmem_wdata[255:0]
-wmem_rdata[255:0]                   in    weight memory read data
-idle, ingest_busy, array_busy,      in    engine status
+wmem_rdata[255:0]                     in    weight memory read data
+idle, ingest_busy, array_busy,        in    engine status
 output_busy
-event_done                          in    pulse as a trailer is accepted
-last_trigger[15:0], last_segments,  in    that event's record
+event_done                            in    pulse as a trailer is accepted
+last_trigger[15:0], last_segments,    in    that event's record
 last_hits, last_edges,
 last_layer_drops,
 last_overflow_drops, last_flags[2:0]
-=================================== ===== ===========================================
+===================================== ===== ===========================================
 
 gnn_cdc_handshake
 ~~~~~~~~~~~~~~~~~

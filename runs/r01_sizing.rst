@@ -8,11 +8,11 @@ buffers and ties aside (``scripts/count_cells.py``; the figure equalled
 sign-off's ``logic_cells`` on the MACS = 32 netlist).
 
 ===== =========== ====== =========== ===================================
-MACS  logic cells  flops  clock gates worst path, layout estimate (ps)
+MACS  logic cells flops  clock gates worst path, layout estimate (ps)
 ===== =========== ====== =========== ===================================
-32    57,323       14,851 920         -36.9, reset gate into hit_ready
-36    61,828       15,206 929         -22.7, same path
-40    62,196       15,312 929         -17.8, same path
+32    57,323      14,851 920         -36.9, reset gate into hit_ready
+36    61,828      15,206 929         -22.7, same path
+40    62,196      15,312 929         -17.8, same path
 ===== =========== ====== =========== ===================================
 
 Every size is above the estimate of 50,000 logic cells, so 32 comes
