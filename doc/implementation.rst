@@ -93,8 +93,9 @@ break the deck's cut spacing. The drop is fed at the M9 pins. The limit is
 power of 1.5 mW per 64x64, 2 mW per 256x34 and 4 mW for the weight macro.
 At twice these pitches sign-off read 3.44% on VDD, worst in the slice
 channels of the north row where the macros cut the M5 and M6 straps
-(r04). At these pitches it read 0.86% on VDD and 0.91% on VSS (r05), with
-181.7 mW of workload power at TT before the scatter queues grew.
+(r04). At these pitches it read 0.86% on VDD and 0.89% on VSS on the
+current layout (r09), with 187.3 mW of workload power at TT, of which
+150.8 mW is the macros' stated power.
 
 Clocks
 ------

@@ -51,20 +51,20 @@ Outline and pins
 ----------------
 
 The die is 271.35 um by 137.97 um and the core 267.03 um by 133.65 um
-(r06). Signal pins are on the south edge (M5) and the west edge (M4), in
+(r09). Signal pins are on the south edge (M5) and the west edge (M4), in
 the order of ``pin_order.txt``. The north and east edges have no pins.
 
 The supplies are VDD and VSS, each as 1.6 um straps on M9 every 10.8 um
 across the whole height of the core. The top level connects them from its
 own M9 grid or from bumps, by abutting straps or with vias from above. The
-block's static drop was 0.86% on VDD and 0.91% on VSS with its own M9
-straps as the source (r05), so the top's grid adds its own drop to that.
+block's static drop was 0.86% on VDD and 0.89% on VSS with its own M9
+straps as the source (r09), so the top's grid adds its own drop to that.
 
 Clocks
 ------
 
 Both clock pins feed a balanced tree inside the block. The views carry the
-insertion delay as clock-tree path arcs. At zero input transition:
+insertion delay as clock-tree path arcs. At zero input transition (r09):
 
 =========== ============== ============== ============== ==============
 clock       SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)

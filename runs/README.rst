@@ -15,8 +15,12 @@ r04   sign-off         +34.7      0         +8.2      0        0     11,280     
 r05   whole sign-off   +38.2 (f)  0         +8.5 (f)  0        0     11,280       drop 0.86%; bench draft failed dense
 r06   routed, GDS      +29.0 (f)  0         +7.0 (f)  0        0     11,733 (s)   32 scatter credits: one-lane event 14,616
 r07   sign-off, part   pass       0         +7.0      0        n/a   11,733 (s)   16 checks passed; run unfinished
+r08   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c)   28 checks pass; the record is written
+r09   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c)   SIGNOFF PASS with the hand-off views
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
 (f): the router's own extraction at the end of the flow.
 (s): synthesized cell area; the routed area is in the record.
+(w): sign-off's worst setup slack over both modes and both corners.
+(c): sign-off's cell_area_um2 figure of the final layout.
