@@ -15,7 +15,8 @@ Top-level testbench
 
 Each run is selected by ``+test=NAME``. Every run checks that a waiting
 segment word, its ``seg_last`` and its ``seg_trigger`` do not change until
-taken, that ``hit_ready`` and ``seg_valid`` are low while the core is in
+taken, that ``seg_last`` is low while ``seg_valid`` is low, that
+``hit_ready``, ``seg_valid`` and ``seg_last`` are low while the core is in
 reset, and that the bus never hangs. A watchdog ends a stuck run with
 ``BENCH FAIL``.
 
@@ -109,9 +110,10 @@ What is not covered
   which sign-off's crossings check holds.
 - The scan test shifts only. Capture is not a sign-off mode and is not
   simulated.
-- Three mutants survive. Two change no output: ``s1_end``'s reset value
-  in ingest (the state machine is still idle when the stray pulse arrives)
-  and the sorter's skid load in a stall (the banks hold their read data),
-  each shown by an equivalence proof of the unit against the mutant. The
-  third raises ``seg_last`` only while ``seg_valid`` is low, which the
-  interface specification does not rule out.
+- Two mutants survive, and both change no output: ``s1_end``'s reset
+  value in ingest (the state machine is still idle when the stray pulse
+  arrives) and the sorter's skid load in a stall (the banks hold their
+  read data), each shown by an equivalence proof of the unit against the
+  mutant. A third, which raised ``seg_last`` while ``seg_valid`` was low,
+  survived until the interface specification ruled that out and every
+  run checked it (29 of 30 and 19 of 20 since).
