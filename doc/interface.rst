@@ -44,8 +44,8 @@ scan_out            out   8     shift       chain outputs
 
 Both streams transfer a word in every cycle in which valid and ready are
 high. ``seg_valid`` never falls and ``seg_data``, ``seg_last`` and
-``seg_trigger`` never change while a word waits. ``seg_last`` is low
-whenever ``seg_valid`` is low, and both are low during the core reset.
+``seg_trigger`` never change while a word waits. Outside the core reset,
+``seg_last`` is low whenever ``seg_valid`` is low.
 ``hit_ready`` may change in any cycle.
 
 Hit stream

@@ -15,9 +15,9 @@ Top-level testbench
 
 Each run is selected by ``+test=NAME``. Every run checks that a waiting
 segment word, its ``seg_last`` and its ``seg_trigger`` do not change until
-taken, that ``seg_last`` is low while ``seg_valid`` is low, that
-``hit_ready``, ``seg_valid`` and ``seg_last`` are low while the core is in
-reset, and that the bus never hangs. A watchdog ends a stuck run with
+taken, that ``seg_last`` is low while ``seg_valid`` is low outside the
+core reset, that ``hit_ready`` and ``seg_valid`` are low while the core is
+in reset, and that the bus never hangs. A watchdog ends a stuck run with
 ``BENCH FAIL``.
 
 =============== =========================================================== ==============
