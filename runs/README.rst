@@ -17,6 +17,7 @@ r06   routed, GDS      +29.0 (f)  0         +7.0 (f)  0        0     11,733 (s) 
 r07   sign-off, part   pass       0         +7.0      0        n/a   11,733 (s)   16 checks passed; run unfinished
 r08   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c)   28 checks pass; the record is written
 r09   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c)   SIGNOFF PASS with the hand-off views
+r10   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c)   SIGNOFF PASS after the seg_last check
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
