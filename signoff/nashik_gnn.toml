@@ -1,10 +1,12 @@
 include = "signoff/nashik_gnn.limits.toml"
 design = "design.json"
 
-# The locked planned size is twice the specification's estimate of about 50,000 cells;
-# this holds the synthesized netlist to 1.5 times that estimate, 75,000 cells.
+# The specification's planned size is 70,000 logic cells at MACS = 32. The outline is fixed, and the
+# floorplan takes a netlist only up to 54% starting utilization; at the frozen netlist's cell area
+# (11,733 um2 for 69,755 logic cells, 0.168 um2 a cell) that is about 74,000 cells. This bar holds the
+# synthesized netlist to 1.06 times the planned size, 74,200 cells, so that synthesis fails first.
 [limits]
-size_ratio = 0.75
+size_ratio = 1.06
 
 [files]
 synth = "build/synth/nashik_gnn.v"
