@@ -23,20 +23,35 @@ routing (r06).
 Outline
 -------
 
-The core is sized from the synthesized cell area and the macro area at the
-starting utilization of 52%:
+The outline is fixed since RTL freeze, because the LEF, the pin order and
+the top-level floorplan depend on it. It was derived once from the frozen
+netlist at a starting utilization of 52%, and ``flow/settings.tcl`` now
+gives the die and core as numbers:
 
 .. code-block:: text
 
-    cells   11,733 um2     (r06 netlist)
+    cells   11,733 um2     (frozen netlist, 69,755 logic cells)
     macros  6,802 um2      (16 x 8.36 x 28.0, 4 x 8.93 x 42.0, 33.25 x 46.8)
     core    (11,733 + 6,802) / 0.52 = 35,644 um2
     aspect  2.0, long edge south
     core    267.03 x 133.65 um, on the site and row grid
+    die     271.35 x 137.97 um, the core one macro step (2.16 um) inside
 
 The U needs at least the west channel, six slice widths and the east margin
 across, and the south band plus two slice pitches up. Both minimums are
-below the sized core, so the utilization sets the outline.
+below the core, and the floorplan stops if they are not.
+
+The floorplan also stops, instead of resizing, when the synthesized cells
+and macros fill the fixed core outside 50% to 54%. The tree, repair and hold
+buffers add about 11 points by the end of routing (51.9% to
+62.7% in r10). Above 54% the routed block would pass 65%, which has not
+been shown to route and close in this outline. Below 50% the netlist has
+lost about a tenth of its cell area, which points to logic that synthesis
+removed. The MACS = 40 netlist of ``make count`` (76,671 logic cells, 54.3%)
+stops there. Because the macros and pins are placed from the core's
+numbers and ``flow/pin_order.txt`` alone, every pin and macro has a fixed
+location. A rebuild gave a floorplan equal to r10's in die, core, all 3,117
+rows, every macro and all 225 pin shapes (r11).
 
 Macros
 ------

@@ -46,7 +46,8 @@ if {[llength $node_banks] != 8 || [llength $acc_banks] != 8 || [llength $shared_
     [llength $edge_banks] edge banks, weight memory '$weight_memory'"
 }
 
-# CORE SIZE
+# UTILIZATION
+# The outline is fixed (settings, FLOORPLAN): the netlist must fit it within the utilization band.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -58,7 +59,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $utilization}]
+lassign $core_area core_x core_y core_right core_top
+set core_width [expr {round(($core_right - $core_x) * $dbu) / double($dbu)}]
+set core_height [expr {round(($core_top - $core_y) * $dbu) / double($dbu)}]
+set start_utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" $cell_area $macro_area \
+  $core_width $core_height $start_utilization]
+lassign $utilization_band least_utilization most_utilization
+if {$start_utilization < $least_utilization || $start_utilization > $most_utilization} {
+  error [format "the netlist fills %.1f%% of the fixed core, outside the band of %s%% to %s%%;\
+    the outline stays fixed, so the netlist must change" $start_utilization $least_utilization $most_utilization]
+}
 
 set rf_master [[lindex $node_banks 0] getMaster]
 set rf_width [microns [$rf_master getWidth]]
@@ -102,19 +113,15 @@ set band_height [expr {2 * $macro_halo + max($weight_height, $edge_height)}]
 set least_width [expr {$west_channel + 6 * $slice_width + $east_margin}]
 set least_height [expr {$band_height + 2 * $slice_pitch + $macro_step}]
 
-set core_width [expr {max(sqrt($core_area * $aspect_ratio), $least_width)}]
-set core_height [expr {max($core_area / $core_width, $least_height)}]
-set core_width [snap $core_width $site_width up]
-set core_height [snap $core_height $row_height up]
-set core_x $macro_step
-set core_y $macro_step
+if {$core_width < $least_width - 1e-6 || $core_height < $least_height - 1e-6} {
+  error [format "the fixed core %.2f x %.2f um is smaller than the macro arrangement's %.2f x %.2f um" \
+    $core_width $core_height $least_width $least_height]
+}
+if {abs($core_x - $macro_step) > 1e-6 || abs($core_y - $macro_step) > 1e-6} {
+  error "the core's corner ($core_x, $core_y) is not one macro step ($macro_step um) inside the die"
+}
 
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" $cell_area $macro_area \
-  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 [expr {$core_width + 2 * $core_x}] [expr {$core_height + 2 * $core_y}]] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 source $platform/openRoad/make_tracks.tcl
 
 # MACRO PLACEMENT

@@ -10,8 +10,13 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # FLOORPLAN
-set utilization 52
-set aspect_ratio 2.0
+# The outline is fixed since RTL freeze, derived once from the frozen netlist at 52% starting
+# utilization (implementation notes, Outline). The die and core are in um; the core stands one macro
+# step (2.16 um) inside the die. A netlist whose cells and macros fill the core outside the
+# utilization band stops the floorplan.
+set die_area {0 0 271.35 137.97}
+set core_area {2.16 2.16 269.19 135.81}
+set utilization_band {50 54}
 set macro_halo 2.0
 set bank_channel 16.0
 set west_channel 10.0

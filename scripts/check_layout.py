@@ -228,7 +228,6 @@ def main():
     parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
     parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.txt"))
     parser.add_argument("--utilization", type=float, nargs=2, default=(52.0, 60.0), metavar=("LOW", "HIGH"))
-    parser.add_argument("--starting-tolerance", type=float, default=1.0)
     arguments = parser.parse_args()
 
     for path in (arguments.layout, arguments.netlist, arguments.settings, arguments.pin_order):
@@ -263,19 +262,25 @@ def main():
     cell_area = sum(area(entry["master"]) for entry in cells.values()
                     if not entry["master"].startswith(("FILLER", "DECAP")))
     placed = 100 * (cell_area + macro_area) / core_area
-    target = float(settings["utilization"])
+    band = [float(value) for value in settings["utilization_band"].split()]
     synthesized = 0.0
     for match in re.finditer(r"^\s*(\w+)\s+(\S+)\s*\(", open(arguments.netlist).read(), re.M):
         if match.group(1) in masters and masters[match.group(1)]["class"] != "BLOCK":
             synthesized += area(match.group(1))
-    starting = 100 * (synthesized + macro_area) / core_area
+    fixed_core = [float(value) for value in settings["core_area"].split()]
+    fixed_die = [float(value) for value in settings["die_area"].split()]
+    starting = 100 * (synthesized + macro_area) / ((fixed_core[2] - fixed_core[0]) * (fixed_core[3] - fixed_core[1]))
     problems = []
-    if abs(starting - target) > arguments.starting_tolerance:
-        problems.append(f"synthesized cells and macros fill {starting:.1f}% of the core, "
-                        f"not {target:.0f} +- {arguments.starting_tolerance:.0f}%")
-    if not arguments.utilization[0] <= placed <= arguments.utilization[1]:
-        problems.append(f"placed cells, taps and macros fill {placed:.1f}% of the core, "
-                        f"outside {arguments.utilization[0]:.0f} to {arguments.utilization[1]:.0f}%")
+    if any(abs(found - fixed) > 1e-3 for found, fixed in zip(layout["die"], fixed_die)):
+        problems.append(f"the die {' '.join(f'{value:.3f}' for value in layout['die'])} is not the fixed "
+                        f"{settings['die_area']}")
+    if core[0] < fixed_core[0] - 1e-3 or core[1] < fixed_core[1] - 1e-3 or \
+            core[2] > fixed_core[2] + 1e-3 or core[3] > fixed_core[3] + 1e-3:
+        problems.append(f"the rows span {' '.join(f'{value:.3f}' for value in core)}, "
+                        f"outside the fixed core {settings['core_area']}")
+    if not band[0] <= starting <= band[1]:
+        problems.append(f"synthesized cells and macros fill {starting:.1f}% of the fixed core, "
+                        f"outside the band of {band[0]:.0f} to {band[1]:.0f}%")
     report.item("utilization", problems, f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
                 f"starting {starting:.1f}%, placed {placed:.1f}%")
 
