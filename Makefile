@@ -139,7 +139,13 @@ signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-CI_STEPS := bench place check-layout equiv-place early
+# The spare check's own test: the layout check must fail on a copy of the placed layout that lacks
+# one region's spare group.
+.PHONY: spare-check-test
+spare-check-test: $(PLACED_DEF)
+	tests/layout/spare_region.sh $(PLACED_DEF) $(NETLIST)
+
+CI_STEPS := bench place check-layout spare-check-test equiv-place early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

@@ -42,8 +42,8 @@ across, and the south band plus two slice pitches up. Both minimums are
 below the core, and the floorplan stops if they are not.
 
 The floorplan also stops, instead of resizing, when the synthesized cells
-and macros fill the fixed core outside 50% to 54%. The tree, repair and hold
-buffers add about 11 points by the end of routing (51.9% to
+and macros fill the fixed core outside 50% to 54%. The tree, repair, hold
+buffers and spares add about 11 points by the end of routing (51.9% to
 62.7% in r10). Above 54% the routed block would pass 65%, which has not
 been shown to route and close in this outline. Below 50% the netlist has
 lost about a tenth of its cell area, which points to logic that synthesis
@@ -139,6 +139,45 @@ Every ICG's test enable is ``scan_en``, which gets a buffer tree of at most
 64 loads a net. ASAP7's scan flop has only an inverted output, so each
 stage inverts the shifted bit. The scan shift simulation
 (``make scan-shift``) checks every chain on the layout's netlist.
+
+Spare cells
+-----------
+
+The released block takes metal-only ECOs, so placement adds spare cells
+after global placement, scan stitching and repair, and before detailed
+placement (``flow/4_spares.tcl``). The fixed core is cut into 11 by 5
+regions of 24.3 um by 26.7 um. Each region whose rows keep at least a fifth
+of its area outside the macro halos gets one group, placed near the
+region's centre where 3 um clear of halos and edges allows it:
+
+=============== ===== ================================================
+cell            count use
+=============== ===== ================================================
+NAND2x1         2     two-input gates
+NOR2x1          2
+AND2x2          1
+INVx2           2     inverters
+BUFx4           2     buffers, also for hold or long wires
+AO22x1          1     AND-OR, a multiplexer with an inverter
+OA21x2          1     OR-AND
+DFFHQNx1        1     flop, not a scan flop
+TIELOx1         1     ties every input of the group low
+=============== ===== ================================================
+
+Two regions lie almost wholly under the weight macro and get none, so 53
+groups give 689 spare cells, 1.0% of the 69,755 logic cells. Outputs are
+left open. The spare flops join no scan chain, because the chains are
+stitched before this step, and their clock is tied low like their data.
+The gates and tie cells are set dont-touch so that repair leaves them. The
+flops are left free, because the tree builder stops on a dont-touch flop.
+After legalisation every spare is locked in place, and the step stops if
+one has left its region. Instance names are ``spare_COLUMN_ROW_CELL_N``
+(``spare_COLUMN_ROW_tie`` for the tie cell), and ``spares.txt`` in the
+layout's build folder lists each with its master and place. The ECO stage
+reads that list and stops if a spare is missing, resized, unlocked or
+moved. The layout check holds the final layout to one whole group in every
+region that needs one, with every input on its group's tie cell and no
+output connected.
 
 Margins
 -------

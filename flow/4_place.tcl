@@ -144,9 +144,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+source [file join [file dirname [info script]] 4_spares.tcl]
+set spares [add_spares]
 detailed_placement
 improve_placement
 check_placement
+lock_spares $spares $results/spares.txt
 
 write_db $results/4_place.odb
 write_def $results/4_place.def

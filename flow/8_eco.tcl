@@ -47,6 +47,51 @@ proc begin_eco {} {
   }
 }
 
+# SPARE CELLS
+# The spare list of placement names every spare with its master and place. Each must still stand
+# there, locked and untouched by repair, before and after this stage; a metal-only change later finds
+# them through the same list.
+proc read_spares {file} {
+  set spares {}
+  set list [open $file]
+  while {[gets $list line] >= 0} {
+    if {[string match "#*" $line] || ![llength $line]} {
+      continue
+    }
+    lappend spares $line
+  }
+  close $list
+  if {![llength $spares]} {
+    error "spares: $file lists no spare cell"
+  }
+  return $spares
+}
+
+proc check_spares {spares} {
+  set faults {}
+  foreach entry $spares {
+    lassign $entry name master x y orient
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    lassign [$inst getLocation] at_x at_y
+    if {[[$inst getMaster] getName] ne $master || abs($at_x - round($x * $::dbu)) > 0 || abs($at_y - round($y * $::dbu)) > 0
+        || [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend faults "$name is now [[$inst getMaster] getName] at [$inst getLocation], [$inst getPlacementStatus]"
+    }
+  }
+  if {[llength $faults]} {
+    error "spares: [llength $faults] of [llength $spares] spares changed: [lrange $faults 0 9]"
+  }
+  puts "spares: [llength $spares] spares stand as placed"
+}
+
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set spares [read_spares $results/spares.txt]
+check_spares $spares
+
 # ROUTED TIMING
 extract
 report_scenes
@@ -104,6 +149,7 @@ if {$eco} {
   puts "eco: every scene meets setup and hold, nothing to change"
 }
 
+check_spares $spares
 write_db $results/8_eco.odb
 write_def $results/eco.def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $results/eco.v

@@ -18,9 +18,10 @@ endef
 $(eval $(call layout_stage,1_floorplan,$(NETLIST)))
 $(eval $(call layout_stage,2_scan_swap,$(RESULTS)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,$(RESULTS)/2_scan_swap.odb))
-$(eval $(call layout_stage,4_place,$(RESULTS)/3_pdn.odb))
+$(eval $(call layout_stage,4_place,$(RESULTS)/3_pdn.odb flow/4_spares.tcl))
 
-$(PLACED_DEF) $(PLACED_NETLIST): $(RESULTS)/4_place.odb
+# The spare list (instance, master, place) of the spare step, which the ECO stage reads.
+$(PLACED_DEF) $(PLACED_NETLIST) $(RESULTS)/spares.txt: $(RESULTS)/4_place.odb
 	@test -f $@
 
 .PHONY: floorplan place check-layout ci-place picture
@@ -92,7 +93,7 @@ $(RESULTS)/routed.png: $(ROUTED_DEF) flow/picture.tcl
 # ECO
 ECO_DEF := $(RESULTS)/eco.def
 
-$(eval $(call routing_stage,8_eco,$(RESULTS)/6_route.odb))
+$(eval $(call routing_stage,8_eco,$(RESULTS)/6_route.odb $(RESULTS)/spares.txt))
 
 $(ECO_DEF) $(RESULTS)/eco.v: $(RESULTS)/8_eco.odb
 	@test -f $@
@@ -157,7 +158,12 @@ $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-VIEW_FILES := $(foreach name,layout $(TIMING_VIEWS),$(VIEWS)/$(name).done) $(VIEWS)/$(TOP).gds $(VIEWS)/pin_order.txt
+$(VIEWS)/spares.txt: $(RESULTS)/spares.txt $(RESULTS)/8_eco.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(foreach name,layout $(TIMING_VIEWS),$(VIEWS)/$(name).done) $(VIEWS)/$(TOP).gds $(VIEWS)/pin_order.txt \
+	$(VIEWS)/spares.txt
 
 .PHONY: views update-views
 views: $(VIEW_FILES)

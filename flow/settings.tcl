@@ -29,6 +29,17 @@ set acc_bank_orient R0
 set signal_layers M2-M7
 set supply_pin_layer M9
 
+# SPARE CELLS
+# One group a region of about 25 x 25 um whose rows keep a fifth of its area outside the macro halos
+# (implementation notes, Spare cells). Masters are named without the library suffix.
+set spare_prefix spare
+set spare_region 25.0
+set spare_least_free 0.2
+set spare_margin 3.0
+set spare_lanes 4
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_group {NAND2x1 2 NOR2x1 2 AND2x2 1 INVx2 2 BUFx4 2 AO22x1 1 OA21x2 1 DFFHQNx1 1}
+
 # SCAN
 set scan_chains 8
 set fabric_chain 7

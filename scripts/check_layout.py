@@ -373,7 +373,9 @@ def main():
     chains = int(settings["scan_chains"])
     fabric_chain = int(settings["fabric_chain"])
     scan_flops = {name for name, entry in cells.items() if entry["master"].startswith("SDF")}
-    plain_flops = {name for name, entry in cells.items() if entry["master"].startswith("DFF")}
+    spare_prefix = settings["spare_prefix"] + "_"
+    plain_flops = {name for name, entry in cells.items()
+                   if entry["master"].startswith("DFF") and not plain(name).startswith(spare_prefix)}
     synchronisers = synchroniser_instances(root, settings["synchroniser_module"])
 
     def synchroniser(flop):
@@ -436,6 +438,74 @@ def main():
                         f"such as {plain(enables[0])}")
     report.item("scan", problems, f"{len(sizes)} chains of {', '.join(str(size) for size in sizes)} flops, "
                 f"{len(plain_flops)} reset synchroniser flops outside them")
+
+    # SPARE CELLS
+    # The regions are cut from the fixed core as the spare step cuts them; each whose rows keep
+    # spare_least_free of its area outside the macro halos must hold a whole group, counted by where
+    # the cells stand, with every input on its group's tie cell and no output connected.
+    problems = []
+    side = float(settings["spare_region"])
+    least_free = float(settings["spare_least_free"])
+    group = settings["spare_group"].split()
+    wanted = {f"{group[at]}_ASAP7_75t_L": int(group[at + 1]) for at in range(0, len(group), 2)}
+    tie_master = settings["spare_tie"]
+    width, height = fixed_core[2] - fixed_core[0], fixed_core[3] - fixed_core[1]
+    columns, rows_count = max(1, round(width / side)), max(1, round(height / side))
+    halos = [grow(outline, halo) for outline in outlines.values()]
+    spares = {name: entry for name, entry in cells.items() if plain(name).startswith(spare_prefix)}
+    held = defaultdict(lambda: defaultdict(int))
+    for name, entry in spares.items():
+        if entry["where"] is None:
+            problems.append(f"{plain(name)} is unplaced")
+            continue
+        outline = box(entry, masters)
+        x, y = (outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2
+        column = min(columns - 1, max(0, int((x - fixed_core[0]) * columns / width)))
+        row = min(rows_count - 1, max(0, int((y - fixed_core[1]) * rows_count / height)))
+        held[(column, row)][entry["master"]] += 1
+        for pin, port in masters[entry["master"]]["pins"].items():
+            if port["use"] not in ("SIGNAL", "CLOCK"):
+                continue
+            net = design.net_of.get((name, pin))
+            if port["direction"] == "OUTPUT":
+                if entry["master"] != tie_master and net is not None and \
+                        any(end != (name, pin) for end in design.ends[net]) + len(design.ports[net]):
+                    problems.append(f"the output {plain(name)}/{pin} drives {plain(net)}")
+            else:
+                found = design.driver(net) if net is not None else None
+                if found is None or design.master(found[0]) != tie_master or \
+                        not plain(found[0]).startswith(spare_prefix):
+                    problems.append(f"the input {plain(name)}/{pin} is not on a spare tie cell")
+    needing = 0
+    counts = []
+    for row in range(rows_count):
+        for column in range(columns):
+            left = fixed_core[0] + column * width / columns
+            right = fixed_core[0] + (column + 1) * width / columns
+            bottom = fixed_core[1] + row * height / rows_count
+            top = fixed_core[1] + (row + 1) * height / rows_count
+            samples = free = 0
+            y = bottom + 0.5
+            while y < top:
+                x = left + 0.5
+                while x < right:
+                    samples += 1
+                    if not any(h[0] < x < h[2] and h[1] < y < h[3] for h in halos):
+                        free += 1
+                    x += 1.0
+                y += 1.0
+            if free < least_free * samples:
+                continue
+            needing += 1
+            here = held[(column, row)]
+            counts.append(sum(here.values()))
+            missing = [f"{count - here[master]} {master}" for master, count in wanted.items() if here[master] < count]
+            if here[tie_master] < 1:
+                missing.append(f"1 {tie_master}")
+            if missing:
+                problems.append(f"the region {column},{row} at ({left:.1f}, {bottom:.1f}) lacks {', '.join(missing)}")
+    report.item("spares", problems, f"{len(spares)} spare cells, {needing} regions of {columns} x {rows_count} "
+                f"need a group and hold {min(counts, default=0)} to {max(counts, default=0)} spares each")
 
     # ROUTING LAYERS
     problems = []
