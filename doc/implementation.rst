@@ -14,8 +14,11 @@ The first synthesis gave 57,323 logic cells at MACS = 32 (r01), 61,828 at
 36 and 62,196 at 40. Every size is above the estimate of about 50,000, so
 MACS = 32 is the nearest and is kept. The scatter queues then grew from 8
 to 32 messages a lane (r06), and the design came to 69,755 logic cells, of
-which 21,443 are flops and 1,880 clock gates. That is within the
-specification's bar of 1.5 times the estimate (75,000), with little room.
+which 21,443 are flops and 1,880 clock gates. The specification's planned
+size is 70,000 logic cells. Sign-off's size check holds the synthesized
+netlist to 1.06 times that (74,200), about what the fixed outline takes at
+the top of its utilization band (see Outline), so that a grown netlist
+fails at synthesis before it fails at the floorplan.
 
 Tree, hold and repair buffers come on top, about 13,000 cells after
 routing (r06).

@@ -33,6 +33,7 @@ file                            contents
 ``nashik_gnn_shift_SS.lib``     timing view, shift mode, slow corner
 ``nashik_gnn_shift_FF.lib``     timing view, shift mode, fast corner
 ``pin_order.txt``               the router pin order, edge and group per port
+``spares.txt``                  the spare cells: instance, master, place
 =============================== ==============================================
 
 Each timing view is written in a session that loads only its own corner's
@@ -50,27 +51,55 @@ corners.
 Outline and pins
 ----------------
 
-The die is 271.35 um by 137.97 um and the core 267.03 um by 133.65 um
-(r09). Signal pins are on the south edge (M5) and the west edge (M4), in
-the order of ``pin_order.txt``. The north and east edges have no pins.
+The outline and the pins are fixed since RTL freeze, and the floorplan
+places them from numbers in its settings, so a later resynthesis or ECO
+does not move them. The die is 271.35 um by 137.97 um (37,438 um2) and the
+core 267.03 um by 133.65 um, one 2.16 um step inside the die. The LEF gives
+every pin shape. The pins follow the port groups of the interface
+specification:
+
+========= ======= ====== ========================== ========================================
+edge      group   layer  span (um)                  ports, in order
+========= ======= ====== ========================== ========================================
+south     AHB     M5     x 49.79 to 105.56          ``ahb_hsel`` to ``ahb_hresp``, 86 pins
+south     hit     M5     x 106.24 to 149.53         ``hit_valid`` to ``hit_data[63]``, 67 pins
+south     segment M5     x 226.00 to 258.83         ``seg_valid`` to ``seg_trigger[15]``, 51 pins
+west      clock,  M4     y 27.56 to 68.99           ``clk_fabric``, ``rst_fabric_n``, the scan
+          reset,                                    pins of chains 7 down to 0, ``scan_en``,
+          scan                                      ``rst_core_n``, ``clk_core``
+========= ======= ====== ========================== ========================================
+
+South pins stand 0.656 um apart within a group, each group over the logic
+that serves it. The west pins rise from ``clk_fabric`` near the AHB block
+to ``clk_core`` at mid-height. The north and east edges have no pins.
+``pin_order.txt`` gives edge, group and port for each pin.
+
+Supplies and static drop
+------------------------
 
 The supplies are VDD and VSS, each as 1.6 um straps on M9 every 10.8 um
 across the whole height of the core. The top level connects them from its
-own M9 grid or from bumps, by abutting straps or with vias from above. The
-block's static drop was 0.86% on VDD and 0.89% on VSS with its own M9
-straps as the source (r09), so the top's grid adds its own drop to that.
+own M9 grid or from bumps, by abutting straps or with vias from above.
+
+The specification allows a static drop of 3% on each rail, shared between
+the block and the chip, because their drops add. Sign-off fed the block's
+grid along every M9 strap and read 0.86% on VDD and 0.89% on VSS (6.3 mV) at
+the workload's power (r11). The chip's grid and bumps are therefore left
+2.14% on VDD and 2.11% on VSS, measured at the block's M9 straps, and
+the block's figure holds only if the chip holds every strap along its
+length. Straps fed only at their ends would add their own drop.
 
 Clocks
 ------
 
 Both clock pins feed a balanced tree inside the block. The views carry the
-insertion delay as clock-tree path arcs. At zero input transition (r09):
+insertion delay as clock-tree path arcs. At zero input transition (r11):
 
 =========== ============== ============== ============== ==============
 clock       SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
 =========== ============== ============== ============== ==============
-clk_core    234.1          287.2          146.7          186.9
-clk_fabric  89.2           97.9           56.3           63.0
+clk_core    265.5          314.2          162.1          194.9
+clk_fabric  111.0          119.7          70.0           75.0
 =========== ============== ============== ============== ==============
 
 The top level balances the neighbours of the stream ports against these
@@ -103,6 +132,35 @@ The resets are asynchronous and reach only the reset synchronisers. They
 are bounded to one core period and have no hold check. In functional mode
 ``scan_en`` must be held at 0. In shift mode both clocks run at 100 MHz
 from the tester, and every port has 2.0 ns of input and output budget.
+
+Hold inside the block
+---------------------
+
+The block's own worst hold slack at FF is +7.9 ps in both modes (r11), on
+a scan link between two register bits of a scatter lane, and +19.3 ps at
+SS. Flat timing of the chip, with the block's netlist and SPEF, can read
+hold inside a block a few picoseconds worse than the block alone, so this
+margin is what the top level may take before it must repair inside the
+block. The timing views carry no internal paths.
+
+Spare cells
+-----------
+
+The block holds 689 spare cells for metal-only ECOs, one group in each of
+53 regions of about 25 um by 25 um outside the macro halos. A group has
+two NAND2x1, two NOR2x1, an AND2x2, two INVx2, two BUFx4, an AO22x1, an
+OA21x2, a DFFHQNx1 (not a scan flop) and a TIELOx1 that ties every input
+of the group low, clock and data of the flop included. Outputs are open.
+Names follow ``spare_COLUMN_ROW_CELL_N``, and ``spares.txt`` lists every
+spare with its master and place.
+
+An ECO takes the group nearest the change. The spare gates and tie nets
+are dont-touch, so the ECO clears that flag on the cells and nets it uses,
+moves their inputs from the tie net to the new drivers and connects the
+outputs. A spare flop also needs its clock moved from the tie net to a
+nearby leaf net of the clock tree. Only the changed nets lose their wires
+and are routed again, so the cells and the base layers stay as they are.
+The layout check holds every region to a whole group.
 
 Limits of the views
 -------------------

@@ -83,6 +83,8 @@ test                            checks
 ``make views``                  every hand-off view against the layout's ports and outline,
                                 and each fast timing view at least 5% faster than the slow one
                                 on every clock-to-output arc and minimum period
+``make spare-check-test``       the layout check's spare item, on a copy of the layout
+                                without one region's spare group
 ``python3 -m unittest``         the reference model's rules on hand-worked examples
 (in ``model/``)
 =============================== ===============================================================
@@ -90,8 +92,9 @@ test                            checks
 Each of these was seen to fail on a bad input: a flipped expected value, a
 wrong expected latency, swapped or reordered chain links, a run without the
 random start of the handshake, broken copies of the model, a renamed pin in
-a timing view, and a fast view written with both corners loaded, whose
-minimum periods were the slow corner's.
+a timing view, a fast view written with both corners loaded, whose
+minimum periods were the slow corner's, a layout without one region's
+spare cells, and spare flops whose clock pins were left unconnected.
 
 What is not covered
 -------------------
