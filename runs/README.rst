@@ -18,6 +18,7 @@ r07   sign-off, part   pass       0         +7.0      0        n/a   11,733 (s) 
 r08   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c)   28 checks pass; the record is written
 r09   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c)   SIGNOFF PASS with the hand-off views
 r10   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c)   SIGNOFF PASS after the seg_last check
+r11   whole sign-off   +34.2 (w)  0         +7.9      0        0     15,374 (c)   SIGNOFF PASS with nothing open, spares
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.

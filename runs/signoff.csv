@@ -1,16 +1,16 @@
 name,figure,value
 nashik_gnn,bench_dense_cycles,14391
 nashik_gnn,bench_event_cycles,13460
-nashik_gnn,cell_area_um2,15362.5
+nashik_gnn,cell_area_um2,15373.8
 nashik_gnn,core_area_um2,35688.6
 nashik_gnn,die_area_um2,37438.2
 nashik_gnn,excepted_endpoints,1240
 nashik_gnn,exceptions,13
-nashik_gnn,hold_slack_ns,0.007036
+nashik_gnn,hold_slack_ns,0.007859
 nashik_gnn,max_delays_ns,0.8888
 nashik_gnn,period_ns,0.8888
-nashik_gnn,power_mw,187.321
-nashik_gnn,setup_slack_ns,0.032967
+nashik_gnn,power_mw,187.574
+nashik_gnn,setup_slack_ns,0.034226
 nashik_gnn,synth_cells,69838
 nashik_gnn,timed_endpoints,116781
-nashik_gnn,wire_length_um,694128
+nashik_gnn,wire_length_um,695712
