@@ -9,12 +9,15 @@ and their function are in the interface specification.
 Views
 -----
 
-``make views`` builds every view from the final layout into
+The views of release 1.0 come from one routed database, that of the
+release run r12 of commit bafad14, on which the specification's exit
+criteria hold. ``make views`` builds every view from the final layout into
 ``build/views/`` and checks them together with ``scripts/check_views.py``.
 ``make signoff`` builds and checks them too. The LEF and the four Liberty
 views are also committed in ``views/`` (``make update-views`` copies
 them there), and sign-off holds the committed files equal to the built
-ones.
+ones. The figures below are from r11, whose layout the release run
+rebuilt line for line in its DEF, and from r12 where named.
 
 =============================== ==============================================
 file                            contents
@@ -55,8 +58,9 @@ The outline and the pins are fixed since RTL freeze, and the floorplan
 places them from numbers in its settings, so a later resynthesis or ECO
 does not move them. The die is 271.35 um by 137.97 um (37,438 um2) and the
 core 267.03 um by 133.65 um, one 2.16 um step inside the die. The LEF gives
-every pin shape. The pins follow the port groups of the interface
-specification:
+every pin shape. The pins follow the port groups of the Ports table of
+the interface specification. The south groups keep that table's order,
+and the west edge is ordered by where its logic sits:
 
 ========= ======= ====== ========================== ========================================
 edge      group   layer  span (um)                  ports, in order
