@@ -16,8 +16,8 @@ criteria hold. ``make views`` builds every view from the final layout into
 ``make signoff`` builds and checks them too. The LEF and the four Liberty
 views are also committed in ``views/`` (``make update-views`` copies
 them there), and sign-off holds the committed files equal to the built
-ones. The figures below are from r11, whose layout the release run
-rebuilt line for line in its DEF, and from r12 where named.
+ones. The figures below name r11, whose layout, netlist, views and
+sign-off figures the release run rebuilt exactly.
 
 =============================== ==============================================
 file                            contents
@@ -88,7 +88,8 @@ own M9 grid or from bumps, by abutting straps or with vias from above.
 The specification allows a static drop of 3% on each rail, shared between
 the block and the chip, because their drops add. Sign-off fed the block's
 grid along every M9 strap and read 0.86% on VDD and 0.89% on VSS (6.3 mV) at
-the workload's power (r11). The chip's grid and bumps are therefore left
+the workload's power (r11). These are estimates, because the SRAM macros'
+power is their stated figure. The chip's grid and bumps are therefore left
 2.14% on VDD and 2.11% on VSS, measured at the block's M9 straps, and
 the block's figure holds only if the chip holds every strap along its
 length. Straps fed only at their ends would add their own drop.
