@@ -30,8 +30,19 @@ latency, the clock trees, the SLVT share and the view check. No check
 failed, so no class of failure had to be fixed.
 
 Before this run, ``signoff run --only lock,design,size,bench,placement,goals``
-on the working build gave six passes, with ``size`` at 69,755 of 74,200
-cells and ``die_area_um2`` at 37,438.
+on the working build, with the new lock and size bar, gave six passes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  design       14 of 14 items passed, 41 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  bench        16 of 16 items passed, 66 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: bench_event_cycles=13460 bench_dense_cycles=14391 synth_cells=69838 die_area_um2=37438 core_area_um2=35689 cell_area_um2=15363
+
+A first try with ``--only lock,design,size,goals`` failed ``goals``,
+because the bench and placement checks give its figures and were left
+out. In r11, ``size`` read 69,755 of at most 74,200 cells.
 
 Fixed outline
 -------------
