@@ -168,7 +168,7 @@ TIELOx1         1     ties every input of the group low
 =============== ===== ================================================
 
 Two regions lie almost wholly under the weight macro and get none, so 53
-groups give 689 spare cells, 1.0% of the 69,755 logic cells. Outputs are
+groups give 689 spare cells, 1.0% of the 69,755 logic cells (r11). Outputs are
 left open. The spare flops join no scan chain, because the chains are
 stitched before this step, and their clock is tied low like their data.
 The gates and tie cells are set dont-touch so that repair leaves them. The

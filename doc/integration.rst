@@ -151,7 +151,7 @@ block. The timing views carry no internal paths.
 Spare cells
 -----------
 
-The block holds 689 spare cells for metal-only ECOs, one group in each of
+The block holds 689 spare cells for metal-only ECOs (r11), one group in each of
 53 regions of about 25 um by 25 um outside the macro halos. A group has
 two NAND2x1, two NOR2x1, an AND2x2, two INVx2, two BUFx4, an AO22x1, an
 OA21x2, a DFFHQNx1 (not a scan flop) and a TIELOx1 that ties every input
