@@ -46,6 +46,7 @@ FORCE:
 
 -include flow/pnr.mk
 -include scripts/checks.mk
+include eco/eco1.mk
 
 PLACED_DEF ?= $(RESULTS)/place.def
 PLACED_NETLIST ?= $(RESULTS)/place.v
@@ -135,7 +136,20 @@ own-checks: $(FINAL_FILES)
 			SCAN_NETLIST=$(RESULTS)/eco.v SCAN_CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	done; exit $$status
 
-signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
+# Release 1.0 is built from the frozen sources and release 1.1 by its ECO on the routed 1.0 database.
+# Both configurations are then judged side by side, and the own checks of both layouts follow.
+signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES) $(ECO1_SIGNOFF_INPUTS)
+	@status=0; \
+		signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(TOP).log 2>&1 & first=$$!; \
+		signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(TOP)_eco1.log 2>&1 & second=$$!; \
+		wait $$first || status=1; wait $$second || status=1; \
+		cat $(BUILD)/signoff_$(TOP).log $(BUILD)/signoff_$(TOP)_eco1.log; \
+		$(MAKE) --no-print-directory own-checks || status=1; \
+		$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+
+# Release 1.0 alone.
+.PHONY: signoff-1.0
+signoff-1.0: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
@@ -145,7 +159,7 @@ signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 spare-check-test: $(PLACED_DEF)
 	tests/layout/spare_region.sh $(PLACED_DEF) $(NETLIST)
 
-CI_STEPS := bench place check-layout spare-check-test equiv-place early
+CI_STEPS := bench eco1-bench place check-layout spare-check-test equiv-place early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

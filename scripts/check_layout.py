@@ -228,9 +228,11 @@ def main():
     parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
     parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.txt"))
     parser.add_argument("--utilization", type=float, nargs=2, default=(52.0, 60.0), metavar=("LOW", "HIGH"))
+    parser.add_argument("--spares", help="the spare list after an ECO, with the spares that it used marked 'used'")
     arguments = parser.parse_args()
 
-    for path in (arguments.layout, arguments.netlist, arguments.settings, arguments.pin_order):
+    for path in (arguments.layout, arguments.netlist, arguments.settings, arguments.pin_order) + \
+            ((arguments.spares,) if arguments.spares else ()):
         if not os.path.isfile(path):
             sys.exit(f"FAIL: {path} is missing")
     settings = read_settings(arguments.settings)
@@ -453,7 +455,31 @@ def main():
     columns, rows_count = max(1, round(width / side)), max(1, round(height / side))
     halos = [grow(outline, halo) for outline in outlines.values()]
     spares = {name: entry for name, entry in cells.items() if plain(name).startswith(spare_prefix)}
+    # After an ECO the list marks the spares that it used. Those must drive logic and leave their tie,
+    # and each region then needs a whole group less the cells that it gave.
+    used = set()
+    if arguments.spares:
+        listed = {}
+        with open(arguments.spares) as spare_list:
+            for line in spare_list:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) not in (5, 6) or (len(words) == 6 and words[5] != "used"):
+                    problems.append(f"the spare list line '{line.strip()}' cannot be read")
+                    continue
+                listed[words[0]] = words
+                if len(words) == 6:
+                    used.add(words[0])
+        by_plain = {plain(name): name for name in spares}
+        for name, words in listed.items():
+            if name not in by_plain:
+                problems.append(f"the listed spare {name} is not in the layout")
+            elif spares[by_plain[name]]["master"] != words[1]:
+                problems.append(f"the listed spare {name} is a {spares[by_plain[name]]['master']}, not a {words[1]}")
+        problems += [f"the spare {name} is not in the spare list" for name in sorted(set(by_plain) - set(listed))]
     held = defaultdict(lambda: defaultdict(int))
+    given = defaultdict(lambda: defaultdict(int))
     for name, entry in spares.items():
         if entry["where"] is None:
             problems.append(f"{plain(name)} is unplaced")
@@ -462,6 +488,22 @@ def main():
         x, y = (outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2
         column = min(columns - 1, max(0, int((x - fixed_core[0]) * columns / width)))
         row = min(rows_count - 1, max(0, int((y - fixed_core[1]) * rows_count / height)))
+        if plain(name) in used:
+            given[(column, row)][entry["master"]] += 1
+            for pin, port in masters[entry["master"]]["pins"].items():
+                if port["use"] not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = design.net_of.get((name, pin))
+                if net is None:
+                    problems.append(f"the used spare's pin {plain(name)}/{pin} is open")
+                elif port["direction"] == "OUTPUT":
+                    if not any(end != (name, pin) for end in design.ends[net]) + len(design.ports[net]):
+                        problems.append(f"the used spare's output {plain(name)}/{pin} drives nothing")
+                else:
+                    found = design.driver(net)
+                    if found is None or design.master(found[0]) == tie_master:
+                        problems.append(f"the used spare's input {plain(name)}/{pin} is still tied")
+            continue
         held[(column, row)][entry["master"]] += 1
         for pin, port in masters[entry["master"]]["pins"].items():
             if port["use"] not in ("SIGNAL", "CLOCK"):
@@ -499,13 +541,16 @@ def main():
             needing += 1
             here = held[(column, row)]
             counts.append(sum(here.values()))
-            missing = [f"{count - here[master]} {master}" for master, count in wanted.items() if here[master] < count]
+            gave = given[(column, row)]
+            missing = [f"{count - gave[master] - here[master]} {master}" for master, count in wanted.items()
+                       if here[master] < count - gave[master]]
             if here[tie_master] < 1:
                 missing.append(f"1 {tie_master}")
             if missing:
                 problems.append(f"the region {column},{row} at ({left:.1f}, {bottom:.1f}) lacks {', '.join(missing)}")
-    report.item("spares", problems, f"{len(spares)} spare cells, {needing} regions of {columns} x {rows_count} "
-                f"need a group and hold {min(counts, default=0)} to {max(counts, default=0)} spares each")
+    report.item("spares", problems, f"{len(spares)} spare cells, {len(used)} of them used in "
+                f"{sum(1 for region in given.values() if sum(region.values()))} regions, {needing} regions of {columns} x {rows_count} "
+                f"need a group and hold {min(counts, default=0)} to {max(counts, default=0)} unused spares each")
 
     # ROUTING LAYERS
     problems = []
