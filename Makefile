@@ -137,13 +137,12 @@ own-checks: $(FINAL_FILES)
 	done; exit $$status
 
 # Release 1.0 is built from the frozen sources and release 1.1 by its ECO on the routed 1.0 database.
-# Both configurations are then judged side by side, and the own checks of both layouts follow.
+# Both configurations are then judged one after the other, since two runs side by side overran the
+# memory, and the own checks of both layouts follow.
 signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES) $(ECO1_SIGNOFF_INPUTS)
 	@status=0; \
-		signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(TOP).log 2>&1 & first=$$!; \
-		signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(TOP)_eco1.log 2>&1 & second=$$!; \
-		wait $$first || status=1; wait $$second || status=1; \
-		cat $(BUILD)/signoff_$(TOP).log $(BUILD)/signoff_$(TOP)_eco1.log; \
+		signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+		signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
 

@@ -182,6 +182,44 @@ moved. The layout check holds the final layout to one whole group in every
 region that needs one, with every input on its group's tie cell and no
 output connected.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 resets THRESHOLD to 0x7F instead of 0, as a metal-only ECO on
+the routed 1.0 database. The 1.0 sources, constraints and flow stay as
+they are, so ``make`` still rebuilds the 1.0 database. ``eco/`` holds the
+change: ``rtl.patch`` (the reset value), ``tb.patch`` (the bench and its
+run list), ``model.patch`` (the reference model), the ECO script
+``eco1.tcl`` and its make rules ``eco1.mk``. The rules copy the 1.0 sources
+to ``build/eco1/source``, apply the three patches in that order with no
+fuzz allowed, and synthesize the patched RTL with the 1.0 synthesis script.
+That netlist is only the reference for the equivalence check of 1.1.
+
+The register's next state already carries the synchronous clear of the
+core reset, ``D = rst_n & next`` in the 1.0 netlist. A bit that must now
+reset to one takes ``D' = D | ~rst_n``, built from two spares: an inverter
+on the old next state and a NAND2 of that and the active-low reset net
+that already reaches the bit's next-state gate. Bit 7 still resets to 0
+and is left alone. The script finds everything by query:
+
+- the eight ``u_csr.threshold_q`` registers by name, their ``D`` nets and
+  the gates that drive them;
+- the reset net among each gate's inputs, by walking back through buffers
+  and inverters to the core reset synchroniser and counting inversions (an
+  active-high net would take a NOR2 and an inverter instead);
+- the nearest region whose group still has a free INVx2 and NAND2x1, from
+  the spare list of placement, where a spare is free while its inputs sit
+  on the tie cell and its output is open.
+
+It clears the dont-touch flag of each cell and net for its edit and sets
+it again, removes the wires of the nets whose pins changed (the old next
+states, the reset nets and the regions' tie nets), and routes
+incrementally at the pinned eight threads. Fill and cells stay as placed.
+The script stops if any cell was added, removed, moved, resized or
+unlocked, and writes the 1.1 database, DEF, netlist, the spare list with
+the used spares marked ``used``, and a list of the changes. The 1.1
+hand-off views come from the 1.0 view script run on that database.
+
 Margins
 -------
 

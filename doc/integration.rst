@@ -51,6 +51,32 @@ layout's ports.
 The kit's extraction rules have a single corner, so one SPEF serves both
 corners.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register reset: THRESHOLD resets to 0x7F instead
+of 0. An engine started before software writes THRESHOLD then sends a
+trailer only for each event, with a segment count of 0, so boot software
+must write THRESHOLD before it sets RUN, as it already should. The change
+is a metal-only ECO on the routed 1.0 database, made with 14 spare cells.
+
+Nothing changes for the chip at the boundary. The outline, the pins and
+their order, the supplies, the clock trees and every cell's place are
+those of 1.0, and the sign-off command's frozen check holds them so. The
+1.1 LEF equals the 1.0 LEF byte for byte, obstructions included, since
+the abstract blocks every used layer over the whole die either way.
+
+``make eco1-views`` builds the 1.1 package into ``build/eco1/views/`` with
+the same view script and the same checks. New for 1.1 are the GDS, the
+netlists, the SPEF and the four Liberty views, which are committed in
+``views/eco1/`` (``make eco1-update-views``). The Liberty views differ from
+1.0's by at most 0.11 ps in any figure. The SDC files and the pin order
+are unchanged. The 1.1 spare list marks the 14 used spares ``used``, and
+675 spares stay free. The regions 2,0, 3,0, 3,1 and 4,0 gave their
+inverters and NAND2 gates (all of them in 3,0, 3,1 and 2,0), so a later
+ECO near the control registers must take those cells from farther
+regions.
+
 Outline and pins
 ----------------
 

@@ -124,7 +124,7 @@ address  name          access class    fields
 0x014    LAST_EVENT    RO     always   [15:0] trigger, [26:16] segment count
 0x018    LAST_COUNTS   RO     always   [9:0] kept hits, [20:10] stored edges
 0x01C    LAST_DROPS    RO     always   [9:0] layer drops, [25:16] overflow drops
-0x020    THRESHOLD     RW     config   [7:0] score threshold (INT8), reset 0
+0x020    THRESHOLD     RW     config   [7:0] score threshold (INT8), reset 0x7F (1.1) or 0 (1.0)
 0x040    SUPERLAYER0   RW     config   [5:0] first layer, [13:8] last layer
 ...      ...
 0x064    SUPERLAYER9   RW     config   reset: first 6s, last 6s+5 (s < 9), first 54, last 57
@@ -160,6 +160,21 @@ the register unchanged.
 
 Window and threshold values are taken at the start of each event's sort, so
 they can only change between events.
+
+THRESHOLD's reset differs between releases. In release 1.0 it resets to 0,
+so an engine started before software writes THRESHOLD sends every segment
+with a positive score. From release 1.1 it resets to 0x7F (127), and
+since no score exceeds 127, such an engine sends a trailer only for each
+event, with a segment count of 0, until THRESHOLD is written. The core
+reset sets the value and the fabric reset leaves it unchanged in both
+releases.
+
+======= ================= ===========================================
+release THRESHOLD reset   event before THRESHOLD is written
+======= ================= ===========================================
+1.0     0x00 (0)          segments with a score above 0, and trailer
+1.1     0x7F (127)        trailer only, segment count 0
+======= ================= ===========================================
 
 Where requests meet
 -------------------

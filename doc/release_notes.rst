@@ -98,5 +98,5 @@ commit: synthesis, the layout flow to GDS with its ECO stage, the hand-off
 views, the sign-off command and the own checks. With
 ``SIGNOFF_CORES=8`` it took 64 minutes on this machine, and the
 layout stages pin their own thread counts, so the layout repeats exactly.
-The release run adds ``SIGNOFF_ARGS="--release --record"``. The tools and
+The release run adds ``SIGNOFF_ARGS=--release``. The tools and
 their versions are listed in ``tools/README.rst``.

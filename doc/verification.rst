@@ -63,6 +63,37 @@ All twelve runs pass in Verilator, as the sign-off command builds them, and
 in the project's simulator (``make sim TEST=name``). The twelve take about
 4 s of CPU together after a build of about half a minute.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 resets THRESHOLD to 0x7F. Its bench is the 1.0 bench with
+``eco/tb.patch`` applied, in the copy under ``build/eco1/source``, and the
+reference model takes ``eco/model.patch``. The sign-off command allows at
+most twelve runs, so the new test shares a simulation with core_reset:
+``+test=`` takes a comma-separated list, both resets are pulsed between
+the tests, and the run list entry is ``+test=core_reset,threshold_reset``.
+
+================ ========================================================
+test             checks
+================ ========================================================
+threshold_reset  THRESHOLD reads 0x7F after both resets and after each of
+                 three core resets that follow writes of 0x00, 0x80 and
+                 0x7E; a fabric reset leaves a written 0x5A; with the
+                 configuration of reload_a applied without its THRESHOLD
+                 write, the event 0x0A00 leaves a trailer only, with
+                 count 0 and the case's kept-hit count; after THRESHOLD =
+                 0 the same event gives the case's 99 segments; after a
+                 core reset in mid-frame THRESHOLD is 0x7F again and the
+                 event leaves a trailer only
+================ ========================================================
+
+The reset-value checks of ahb_reset, ahb_errors and the control unit test
+expect 0x7F. No other run relied on the old value, because every case's
+configuration writes THRESHOLD first. On the 1.0 RTL the new test fails on
+its first read (``THRESHOLD reads 00000000, expected 0000007f``) and on the
+event (the first segment word where the trailer was due), and it fails the
+same way on the 1.0 final netlist (runs/r13).
+
 Unit and block tests
 --------------------
 

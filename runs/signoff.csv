@@ -14,3 +14,18 @@ nashik_gnn,setup_slack_ns,0.034226
 nashik_gnn,synth_cells,69838
 nashik_gnn,timed_endpoints,116781
 nashik_gnn,wire_length_um,695712
+nashik_gnn_eco1,bench_dense_cycles,14391
+nashik_gnn_eco1,bench_event_cycles,13460
+nashik_gnn_eco1,cell_area_um2,15373.8
+nashik_gnn_eco1,core_area_um2,35688.6
+nashik_gnn_eco1,die_area_um2,37438.2
+nashik_gnn_eco1,excepted_endpoints,1240
+nashik_gnn_eco1,exceptions,13
+nashik_gnn_eco1,hold_slack_ns,0.007859
+nashik_gnn_eco1,max_delays_ns,0.8888
+nashik_gnn_eco1,period_ns,0.8888
+nashik_gnn_eco1,power_mw,187.575
+nashik_gnn_eco1,setup_slack_ns,0.034226
+nashik_gnn_eco1,synth_cells,70922
+nashik_gnn_eco1,timed_endpoints,116781
+nashik_gnn_eco1,wire_length_um,696076
