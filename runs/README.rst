@@ -21,6 +21,7 @@ r10   whole sign-off   +33.0 (w)  0         +7.0      0        0     15,363 (c) 
 r11   whole sign-off   +34.2 (w)  0         +7.9      0        0     15,374 (c)   SIGNOFF PASS with nothing open, spares
 r12   release run      +34.2 (w)  0         +7.9      0        0     15,374 (c)   release 1.0: SIGNOFF PASS, release bars
 r13   ECO, sign-off    +34.2 (w)  0         +7.9      0        0     15,374 (c)   1.1 on 14 spares, metal only; its record
+r14   release run      +34.2 (w)  0         +7.9      0        0     15,374 (c)   release 1.1: both configurations pass
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.

@@ -167,3 +167,5 @@ Not checked
   die found 0 violations after the ECO.
 - The equiv check compares with scan_en at 0. The scan shift simulation
   covers shift mode.
+- The rtl check rests 724 of 67,181 compare points on 20,000 random
+  cycles (722 for 1.0), not on a proof.
