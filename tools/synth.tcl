@@ -5,8 +5,13 @@ file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
+# LVT alone unless SYNTH_FLAVOURS names more threshold voltages (a speed grade's); the first named is
+# read first.
+set flavours [expr {[info exists ::env(SYNTH_FLAVOURS)] && $::env(SYNTH_FLAVOURS) ne "" ? $::env(SYNTH_FLAVOURS) : "LVT"}]
+foreach flavour $flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    }
 }
 
 # The macro views are in ns and pF, so they come after the cells, whose first file sets ps and fF.
@@ -18,11 +23,12 @@ foreach macro $::env(SYNTH_MACROS) {
 # Every flop must have a scan twin for the swap after the floorplan (DFFHQN to SDFH), so the Q-output
 # flops and the latches are barred. Scan flops and the larger clock gates are left to the layout. The
 # reset synchroniser's DFFASRHQN is placed by the RTL alone. The rest follows the platform.
-set_dont_use {
+# A speed grade may bar more cells (SYNTH_DONT_USE), such as the faster flavour's registers.
+set_dont_use [concat {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF* DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQN*
     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
-}
+} [expr {[info exists ::env(SYNTH_DONT_USE)] ? $::env(SYNTH_DONT_USE) : ""}]]
 
 # REGISTERS
 # Registers keep their RTL names and polarity so that the sign-off comparison with the RTL can pair them.
