@@ -47,6 +47,7 @@ FORCE:
 -include flow/pnr.mk
 -include scripts/checks.mk
 include eco/eco1.mk
+include flow/grade_1250.mk
 
 PLACED_DEF ?= $(RESULTS)/place.def
 PLACED_NETLIST ?= $(RESULTS)/place.v
@@ -55,7 +56,7 @@ FINAL_FILES := $(RESULTS)/eco.def $(RESULTS)/eco.gds $(RESULTS)/eco.v
 # SYNTHESIS
 define synthesis
 $(BUILD)/$1/inputs.sha: FORCE
-	@$$(call stamp,$$@,$$(RTL) $$(CONSTRAINTS) tools/synth.tcl,$$(SYNTH) $$(MACROS) MACS=$2)
+	@$$(call stamp,$$@,$$(RTL) $$(CONSTRAINTS) tools/synth.tcl,$$(strip $$(SYNTH) $$(MACROS) MACS=$2 $$(SYNTH_FLAVOURS) $$(SYNTH_DONT_USE)))
 
 $(BUILD)/$1/$(TOP).v: $(BUILD)/$1/inputs.sha
 	@echo "synthesis of $(TOP) with MACS=$2 in $$(@D)"

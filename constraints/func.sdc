@@ -1,7 +1,14 @@
 set constraints_dir [file dirname [info script]]
 
+# CORE PERIOD
+# One period of clk_core in ps, which also bounds the resets and the crossings below. A speed grade
+# sets it before it reads this file; release 1.0 runs at 1.125 GHz.
+if {![info exists clk_core_period]} {
+    set clk_core_period 888.8
+}
+
 # CLOCKS
-create_clock -name clk_core -period 888.8 [get_ports clk_core]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
@@ -49,14 +56,14 @@ set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]
 # release on the second clock edge. They get a bound of one core period in place of a budget, and no
 # hold check.
 set reset_ports [get_ports {rst_core_n rst_fabric_n}]
-set_max_delay 888.8 -from $reset_ports
+set_max_delay $clk_core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
 # clk_core and clk_fabric are asynchronous. Every crossing is a two-stage synchroniser or data held
 # while a synchronised toggle qualifies it, so it gets a bound of one core period without latency in
 # place of a setup check, and no hold check. Clock groups would leave these paths unbounded.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]

@@ -1,5 +1,12 @@
 set constraints_dir [file dirname [info script]]
 
+# CORE PERIOD
+# One period of clk_core in ps, which also bounds the resets and the crossings below. A speed grade
+# sets it before it reads this file; release 1.0 runs at 1.125 GHz.
+if {![info exists clk_core_period]} {
+    set clk_core_period 888.8
+}
+
 # CLOCKS
 # The tester drives both clock pins at 100 MHz while shifting.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -53,7 +60,7 @@ set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 # release on the second clock edge. They get a bound of one core period in place of a budget, and no
 # hold check.
 set reset_ports [get_ports {rst_core_n rst_fabric_n}]
-set_max_delay 888.8 -from $reset_ports
+set_max_delay $clk_core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
@@ -63,7 +70,7 @@ set_false_path -hold -from $reset_ports
 # fit inside the crossing bound; its paths into either domain are timed against that domain's clock.
 set core_registers [all_registers -clock clk_core -clock_pins]
 set fabric_registers [all_registers -clock clk_fabric -clock_pins]
-set_max_delay 888.8 -ignore_clock_latency -from $core_registers -to [get_clocks clk_fabric]
-set_max_delay 888.8 -ignore_clock_latency -from $fabric_registers -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from $core_registers -to [get_clocks clk_fabric]
+set_max_delay $clk_core_period -ignore_clock_latency -from $fabric_registers -to [get_clocks clk_core]
 set_false_path -hold -from $core_registers -to [get_clocks clk_fabric]
 set_false_path -hold -from $fabric_registers -to [get_clocks clk_core]

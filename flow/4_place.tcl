@@ -144,6 +144,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+if {$place_setup_repair} {
+  report_vt "before placement repair"
+  repair_timing -setup -setup_margin $setup_margin
+}
 source [file join [file dirname [info script]] 4_spares.tcl]
 set spares [add_spares]
 detailed_placement
@@ -154,6 +158,7 @@ lock_spares $spares $results/spares.txt
 write_db $results/4_place.odb
 write_def $results/4_place.def
 write_verilog -remove_cells $tap_master $results/4_place.v
+report_vt placement
 
 # REPORTS
 estimate_parasitics -placement

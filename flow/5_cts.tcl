@@ -55,7 +55,14 @@ proc report_macro_lead {corner property} {
 
 # TREES
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
+set tree_cells {}
+if {[llength $clock_buffers]} {
+  lappend tree_cells -buf_list $clock_buffers
+}
+if {[llength $clock_root_buffers]} {
+  lappend tree_cells -root_buf $clock_root_buffers
+}
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_cells {*}$tree_options
 unset_clock_latency $macro_pins
 report_cts
 puts "tree: built in [expr {[clock seconds] - $started}] s"
@@ -86,6 +93,7 @@ check_placement
 connect_supplies
 write_db $results/5_cts.odb
 puts "tree: stage done in [expr {[clock seconds] - $started}] s"
+report_vt "clock tree"
 
 # REPORTS
 estimate_parasitics -placement

@@ -63,6 +63,7 @@ write_db $results/6_route.odb
 write_def $results/final.def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $results/final.v
 puts "route: stage done in [expr {[clock seconds] - $started}] s"
+report_vt routing
 
 # REPORTS
 drt::check_drc -output_file $results/6_check_drc.rpt

@@ -154,6 +154,7 @@ write_db $results/8_eco.odb
 write_def $results/eco.def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $results/eco.v
 puts "eco: stage done in [expr {[clock seconds] - $started}] s"
+report_vt eco
 
 # REPORTS
 drt::check_drc -output_file $results/8_check_drc.rpt

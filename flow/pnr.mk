@@ -2,8 +2,10 @@
 OPENROAD ?= openroad
 PLACED_DEF := $(RESULTS)/4_place.def
 PLACED_NETLIST := $(RESULTS)/4_place.v
-LAYOUT_SETTINGS := flow/settings.tcl flow/pin_order.txt
-LAYOUT_CONSTRAINTS := $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.tcl)
+# A speed grade adds its settings file (FLOW_GRADE) and the constraints that its own files source
+# (SDC_SOURCED).
+LAYOUT_SETTINGS := flow/settings.tcl flow/pin_order.txt $(FLOW_GRADE)
+LAYOUT_CONSTRAINTS := $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.tcl) $(SDC_SOURCED)
 
 define layout_stage
 $(RESULTS)/$1.sha: FORCE $2

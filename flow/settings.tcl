@@ -54,8 +54,15 @@ set clock_wire_layer M5
 set clock_layers M4-M7
 set clock_max_skew 40.0
 set clock_max_slew 60.0
+# Cells of the trees and of their roots; empty, the tree builder picks them from the libraries.
+set clock_buffers {}
+set clock_root_buffers {}
 set setup_margin 10.0
 set hold_margin 10.0
+
+# PLACEMENT REPAIR
+# Setup is first repaired behind the clock tree; a speed grade may repair it at placement too.
+set place_setup_repair 0
 
 # ROUTING
 set layer_adjustments {M2 0.40 M3 0.30 M4-M7 0.15}
@@ -70,6 +77,12 @@ set place_threads 8
 set tree_threads 8
 set route_threads 8
 set other_threads 4
+
+# SPEED GRADE
+# A grade's own settings, in the file that FLOW_GRADE names, follow those above and replace them.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
+}
 
 proc read_libraries {} {
   read_lef $::tech_lef
@@ -234,5 +247,24 @@ proc remove_unloaded {net} {
   odb::dbNet_destroy $net
   foreach input [lsort -unique $inputs] {
     remove_unloaded $input
+  }
+}
+
+# The cells of each threshold voltage, counted as the own Vt check counts them: every cell but taps,
+# fillers, decaps and macros.
+proc report_vt {stage} {
+  set counts [dict create]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]
+        || ![regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} {
+      continue
+    }
+    dict incr counts $flavour
+    incr cells
+  }
+  dict for {flavour count} $counts {
+    puts [format "vt: %s %s %d of %d cells, %.2f%%" $stage $flavour $count $cells [expr {100.0 * $count / $cells}]]
   }
 }
