@@ -137,15 +137,19 @@ own-checks: $(FINAL_FILES)
 			SCAN_NETLIST=$(RESULTS)/eco.v SCAN_CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	done; exit $$status
 
-# Release 1.0 is built from the frozen sources and release 1.1 by its ECO on the routed 1.0 database.
-# Both configurations are then judged one after the other, since two runs side by side overran the
-# memory, and the own checks of both layouts follow.
+# Release 1.0 is built from the frozen sources, release 1.1 by its ECO on the routed 1.0 database and
+# release 1.2, the 1.25 GHz grade, anew from the 1.1 sources. The three configurations are then judged
+# one after the other, since two runs side by side overran the memory, and the own checks of the three
+# layouts follow.
 signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES) $(ECO1_SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory g1250
 	@status=0; \
 		signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+		signoff run $(G1250_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
-		$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+		$(MAKE) --no-print-directory g1250-own-checks || status=1; exit $$status
 
 # Release 1.0 alone.
 .PHONY: signoff-1.0
@@ -159,7 +163,7 @@ signoff-1.0: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 spare-check-test: $(PLACED_DEF)
 	tests/layout/spare_region.sh $(PLACED_DEF) $(NETLIST)
 
-CI_STEPS := bench eco1-bench place check-layout spare-check-test equiv-place early
+CI_STEPS := bench eco1-bench g1250-bench place check-layout spare-check-test equiv-place early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

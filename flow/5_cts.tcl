@@ -53,6 +53,19 @@ proc report_macro_lead {corner property} {
   }
 }
 
+# CLOCK GATES
+# A grade may give every clock gate another threshold voltage of the same size, ahead of the tree.
+if {$clock_gate_flavour ne ""} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(ICG\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} {
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$clock_gate_flavour]
+      incr swapped
+    }
+  }
+  puts "tree: $swapped clock gates made $clock_gate_flavour"
+}
+
 # TREES
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
 set tree_cells {}

@@ -95,3 +95,9 @@ g1250-own-checks: $(ECO1)/design.json
 g1250-signoff: g1250
 	@status=0; signoff run $(G1250_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory g1250-own-checks || status=1; exit $$status
+
+# WORST PATH OF EACH UNIT
+# make g1250-path-groups STAGE=4_place
+.PHONY: g1250-path-groups
+g1250-path-groups: $(ECO1)/design.json
+	$(G1250_MAKE) path-groups

@@ -13,6 +13,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set place_setup_repair 1
 
 # CLOCK TREES
-# SLVT buffers shorten the trees' insertion delay toward its bound at 0.8 ns.
-set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# The insertion delay must fall from 1.0's 356 ps to 270 ps at SS (implementation notes, Release 1.2).
+# The trees are built of large SLVT buffers alone, which left out two of the eight levels, and run on
+# M6 and M7, whose resistance per um is about 0.6 of M5's, so the trunk's wires are estimated there.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffers BUFx24_ASAP7_75t_SL
+set clock_wire_layer M7
+set clock_layers M6-M7
+# With these, gated registers still came last at SS, 1 ps over the bound: the clock gates are SLVT too.
+set clock_gate_flavour SL
+
+# FILL
+# Rows that hold SLVT cells take fill of the same implant.
+set filler_cells [concat $filler_cells [string map {_75t_L _75t_SL} $filler_cells]]

@@ -174,3 +174,12 @@ views: $(VIEW_FILES)
 # The LEF and Liberty views are committed in views/, and sign-off holds them equal to the built ones.
 update-views: views
 	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_*.lib views/
+
+# WORST PATH OF EACH UNIT
+# make path-groups STAGE=4_place writes $(RESULTS)/4_place_groups.txt.
+STAGE ?= 8_eco
+.PHONY: path-groups
+path-groups: $(RESULTS)/$(STAGE).odb
+	STAGE=$(STAGE) GROUPS_REPORT=$(RESULTS)/$(STAGE)_groups.txt $(PNR) flow/path_groups.tcl > $(RESULTS)/$(STAGE)_groups.log 2>&1 \
+		|| { tail -n 20 $(RESULTS)/$(STAGE)_groups.log; exit 1; }
+	@cat $(RESULTS)/$(STAGE)_groups.txt

@@ -57,6 +57,8 @@ set clock_max_slew 60.0
 # Cells of the trees and of their roots; empty, the tree builder picks them from the libraries.
 set clock_buffers {}
 set clock_root_buffers {}
+# Threshold voltage of the clock gates, which synthesis gives LVT; empty, they stay so.
+set clock_gate_flavour {}
 set setup_margin 10.0
 set hold_margin 10.0
 

@@ -1,0 +1,63 @@
+# WORST PATH OF EACH UNIT
+# The worst setup path into each unit's registers, of the accumulate loop and of the ports, at the slow
+# corner in functional mode, on a saved stage: placement with estimated wires, later stages extracted.
+# STAGE names the stage (4_place, 5_cts, 6_route or 8_eco); GROUPS_REPORT is the report to write.
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $other_threads
+set stage $::env(STAGE)
+
+if {$stage eq "4_place"} {
+  open_stage $stage
+  estimate_parasitics -placement
+  set scene ""
+} else {
+  open_scenes $stage
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set scene [list -scene func_slow]
+}
+
+set block [ord::get_db_block]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+set acc_banks [get_cells [lmap name $macros {expr {[string match $acc_bank_pattern $name] ? $name : [continue]}}]]
+
+# name, then the options of report_checks that select the group
+set groups [list \
+  "MAC array"       [list -to [get_cells u_mac_array.*]] \
+  "requantization"  [list -to [get_cells u_requant.*]] \
+  "accumulate loop" [list -from $acc_banks -to $acc_banks] \
+  "gather"          [list -to [get_cells u_gather.*]] \
+  "scatter"         [list -to [get_cells gen_slice*.u_scatter_lane.*]] \
+  "edge builder"    [list -to [get_cells u_edge_builder.*]] \
+  "input ports"     [list -from [all_inputs]] \
+  "output ports"    [list -to [all_outputs]] \
+  "whole block"     [list] \
+]
+
+set report [open $::env(GROUPS_REPORT) w]
+puts $report [format "# worst setup path of each group, %s, func at SS" $stage]
+puts $report [format "%-16s %9s %9s %9s  %s" group required arrival slack endpoint]
+foreach {name options} $groups {
+  set scratch $::env(GROUPS_REPORT).part
+  report_checks -path_delay max {*}$scene {*}$options -format end -group_path_count 1 > $scratch
+  set channel [open $scratch]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  file delete $scratch
+  set worst ""
+  foreach line $lines {
+    if {[regexp {^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)} $line -> pin required arrival slack]} {
+      if {$worst eq "" || $slack < [lindex $worst 3]} {
+        set worst [list $pin $required $arrival $slack]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "path groups: no path found for $name"
+  }
+  lassign $worst pin required arrival slack
+  set line [format "%-16s %9.2f %9.2f %9.2f  %s" $name $required $arrival $slack $pin]
+  puts $report $line
+  puts "groups: $line"
+}
+puts $report [format "tns %.1f" [total_negative_slack -max {*}$scene]]
+close $report
