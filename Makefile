@@ -163,7 +163,7 @@ signoff-1.0: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 spare-check-test: $(PLACED_DEF)
 	tests/layout/spare_region.sh $(PLACED_DEF) $(NETLIST)
 
-CI_STEPS := bench eco1-bench g1250-bench place check-layout spare-check-test equiv-place early
+CI_STEPS := bench eco1-bench g1250-bench lef-check-test place check-layout spare-check-test equiv-place early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

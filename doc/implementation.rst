@@ -220,12 +220,118 @@ unlocked, and writes the 1.1 database, DEF, netlist, the spare list with
 the used spares marked ``used``, and a list of the changes. The 1.1
 hand-off views come from the 1.0 view script run on that database.
 
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 is a speed grade of release 1.1: the same function, the
+patched copy of ``eco/``, synthesized and laid out anew with clk_core at
+0.8 ns, in the outline, pins, pin order, macro places and orientations,
+grid and spare scheme of 1.0. Nothing of 1.0's sources changed its
+result: the constraints take the core period from one variable, the
+flow's stages read a grade's settings file last, and both rebuild 1.0 and
+1.1 byte for byte. The grade's own files are:
+
+=============================== ==============================================
+file                            what it sets
+=============================== ==============================================
+``constraints/func_1250.sdc``   clk_core at 800 ps, then ``func.sdc``: the
+                                same port delays, uncertainties, derates and
+                                exceptions, whose bounds of one core period
+                                become 800 ps
+``constraints/shift_1250.sdc``  the same for ``shift.sdc``
+``flow/grade_1250.tcl``         threshold voltages, setup repair at
+                                placement, the trees' cells and layers, the
+                                clock gates' flavour, SLVT fill
+``flow/grade_1250.mk``          the grade's make under ``build/g1250``: its
+                                synthesis (LVT and SLVT, no SLVT register or
+                                clock gate), layout, views, own checks and
+                                sign-off, on the patched 1.1 RTL
+=============================== ==============================================
+
+The constraints have no multicycle path, and their exceptions are the
+same as 1.0's: reset pins and clock crossings bounded to one core period
+(now 800 ps) with no hold check. Their written reasons hold at any
+period, since the synchronisers and the held data do not depend on it.
+
+Vt plan
+~~~~~~~
+
+SLVT goes where a path needs it, up to the specification's 32% of the
+block's cells as the own Vt check counts them (every cell of the final
+netlist but taps, fill and macros, so the trees, clock gates and spares
+count). Which steps may choose it:
+
+================================ =========== ====== =========================
+step                             SLVT cells  share  run
+================================ =========== ====== =========================
+synthesis (logic only)           6,253       8.9%   r15
+global placement, slew repair    10,053      13.4%  r15
+placement setup repair           9,399       12.5%  r15
+clock trees, gates, hold repair  11,122      13.9%  r16
+routing and its repair           11,491      14.2%  r16
+final (ECO stage, no change)     11,491      14.2%  r16
+================================ =========== ====== =========================
+
+Synthesis reads the LVT and SLVT libraries and bars SLVT registers and
+clock gates, so that the share goes to logic on long paths; at 0.8 ns it
+chose 6,253 SLVT cells, and gave a netlist 929 cells smaller than with
+LVT alone, with 3 ps more slack inside and 16 ps more at the ports (r15).
+The first placement asked for SLVT on 10,053 cells and its setup repair
+brought that to 9,399: it made 4,107 threshold swaps, and the count fell
+by 654. The groups that need SLVT are those whose paths would
+miss 0.8 ns in LVT: at 1.0's placement the MAC array met 888.8 ps by 18
+ps, the gather credits by 27 ps and the edge builder by 43 ps, so each is
+short of 800 ps in LVT alone, while the scatter lanes (144 ps) and the
+accumulate loop (71 ps) are not. The trees and clock gates take SLVT on
+purpose (below). Hold repair's 5,353 buffers are all LVT (BUFx2 and
+BUFx4). The stages print their counts (``vt:`` lines) and the own Vt check
+holds the final netlist to 32%, so the flow needs no cap of its own while
+the share stays under half of it.
+
+Setup is repaired to the same 10 ps margin as in 1.0 and hold to the same
+10 ps: the uncertainties of the specification stay 25 ps and 8 ps at 0.8
+ns, and the margins cover only the difference between the router's
+extraction and sign-off's, which does not scale with the period.
+
+Clock trees at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The own bounds of the trees come from the same two rules as in 1.0
+(Clocks, above). A register on a port path must sit within 5% of the
+period or 30 ps of the mean arrival, which at 0.8 ns is 40 ps, so the skew
+bound of 40 ps stays. The insertion delay may take no more than the
+period less the 400 ps output budget and the same 128.8 ps for a register
+that 1.0's bound left: 800 - 400 - 128.8 = 271.2 ps, rounded down to 270
+ps (1.0: 360 ps). 1.0's tree reached 356 ps at SS, so the grade needed a
+tree 86 ps faster. Three changes were needed, each judged at the routed
+own check (r16):
+
+=========================================== ================= =========
+tree                                        clk_core at SS    skew
+=========================================== ================= =========
+1.0 (LVT buffers, estimated on M5)          336 to 356 ps     20 ps
+SLVT buffers, any size                      298 to 327 ps     29 ps
+SLVT buffers x12 and up, on M6 and M7       247 to 271 ps     24 ps
+the same with SLVT clock gates              245 to 269 ps     24 ps
+=========================================== ================= =========
+
+M6 and M7 have about 0.6 times M5's resistance per micron, so the trees'
+wires are estimated on M7 and routed on M6 and M7. With buffers of x12
+and up the builder made seven levels, against eight with every size and
+nine in 1.0. The last registers
+were then those behind clock gates, 1 ps over the bound, and SLVT clock
+gates (a grade setting that swaps each gate for the SLVT cell of its
+size ahead of the tree) brought them under it. At FF the tree reads 169
+to 186 ps. The margin on the insertion bound is 0.9 ps at SS, thinner than
+1.0's 4 ps.
+
 Margins
 -------
 
 - Setup at SS is repaired to 10 ps of margin and hold at FF to 10 ps, in
   func and shift together from the clock tree on.
-- SLVT cells are barred by the flow's settings, since timing closed with
-  LVT alone. The specification allows 32%.
+- SLVT cells are barred by the flow's settings in 1.0 and 1.1, since
+  timing closed with LVT alone. The specification allows 32%, and release
+  1.2 uses it (above).
 - Signals route on M2 to M7, leaving M1 to the cells' pins, and M8 and M9
   to the chip's power.

@@ -65,7 +65,8 @@ g1250-bench: $(G1250)/design.json
 # OWN CHECKS OF THE GRADE'S LAYOUT
 # As for 1.0, on the grade's files. Reset from unknown runs the patched copy's RTL at 0.8 ns; the gather
 # bench counts cycles of the patched RTL.
-G1250_OWN_CHECKS := g1250-check-layout g1250-scan-shift g1250-reset-x g1250-gather g1250-route-checks g1250-views
+G1250_OWN_CHECKS := g1250-check-layout g1250-scan-shift g1250-reset-x g1250-gather g1250-route-checks g1250-views \
+	g1250-lef-check
 
 .PHONY: $(G1250_OWN_CHECKS) g1250-own-checks
 g1250-check-layout: $(ECO1)/design.json
@@ -84,6 +85,15 @@ g1250-gather: $(ECO1)/design.json
 
 g1250-route-checks: $(ECO1)/design.json
 	$(G1250_MAKE) route-checks CHECKED_DEF=$(G1250_RESULTS)/eco.def CHECKED_NETLIST=$(G1250_RESULTS)/eco.v
+
+# The chip places 1.2 as it places 1.0: the built abstract must keep 1.0's committed outline and pins.
+g1250-lef-check: g1250-views
+	python3 scripts/compare_lef.py views/$(TOP).lef $(G1250_VIEWS)/$(TOP).lef
+
+# The comparison's own test, on the committed abstracts.
+.PHONY: lef-check-test
+lef-check-test:
+	LEF_TEST_OUT=$(BUILD)/checks/lef_compare tests/layout/lef_compare.sh
 
 g1250-own-checks: $(ECO1)/design.json
 	@status=0; for check in $(G1250_OWN_CHECKS); do \

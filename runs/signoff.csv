@@ -14,6 +14,21 @@ nashik_gnn,setup_slack_ns,0.034226
 nashik_gnn,synth_cells,69838
 nashik_gnn,timed_endpoints,116781
 nashik_gnn,wire_length_um,695712
+nashik_gnn_1250,bench_dense_cycles,14391
+nashik_gnn_1250,bench_event_cycles,13460
+nashik_gnn_1250,cell_area_um2,14531.7
+nashik_gnn_1250,core_area_um2,35688.6
+nashik_gnn_1250,die_area_um2,37438.2
+nashik_gnn_1250,excepted_endpoints,1240
+nashik_gnn_1250,exceptions,13
+nashik_gnn_1250,hold_slack_ns,0.007818
+nashik_gnn_1250,max_delays_ns,0.8
+nashik_gnn_1250,period_ns,0.8
+nashik_gnn_1250,power_mw,206.142
+nashik_gnn_1250,setup_slack_ns,0.034189
+nashik_gnn_1250,synth_cells,70304
+nashik_gnn_1250,timed_endpoints,116781
+nashik_gnn_1250,wire_length_um,686000
 nashik_gnn_eco1,bench_dense_cycles,14391
 nashik_gnn_eco1,bench_event_cycles,13460
 nashik_gnn_eco1,cell_area_um2,15373.8
