@@ -77,6 +77,77 @@ inverters and NAND2 gates (all of them in 3,0, 3,1 and 2,0), so a later
 ECO near the control registers must take those cells from farther
 regions.
 
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 runs clk_core at 0.8 ns (1.25 GHz) instead of 0.8888 ns, with
+the function of release 1.1. It is a new implementation, with new
+synthesis, placement and routing, and so new masks, in the same outline,
+pins and pin order: the chip can place 1.1 or 1.2 without a change at its
+level. The grade's sign-off configuration holds 1.0's ports, pins, pin
+order and outline against the routed 1.0 database, and an own check holds
+the grade's LEF to 1.0's outline and pins (runs/r16).
+
+What the chip sees differently:
+
+- Clock. clk_core runs at 0.8 ns; clk_fabric stays at 2.0 ns. The port
+  budgets are the same absolute delays (360 ps in and 400 ps out on the
+  streams and core scan pins, 1.0 ns on AHB-Lite), so the chip keeps its
+  360 ps ahead of the inputs and 400 ps behind the outputs, and the
+  block's own share of a core cycle shrinks from 528.8 to 440 ps on inputs
+  and from 488.8 to 400 ps on outputs. The resets and crossings are
+  bounded to 800 ps.
+- Clock insertion. The trees are faster, so the insertion that the top
+  level balances against is shorter. From the timing views, at zero input
+  transition:
+
+  =========== ============== ============== ============== ==============
+  clock       SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
+  =========== ============== ============== ============== ==============
+  clk_core    196.1          247.9          136.6          171.9
+  clk_fabric  91.5           99.2           65.4           72.0
+  =========== ============== ============== ============== ==============
+
+- Liberty. The four timing views are new and must be taken from
+  ``views/g1250/``; those of 1.0 and 1.1 do not describe this layout.
+- Power. On the workload at TT the block takes 206.1 mW against 187.6 mW
+  for 1.1, of which 167.4 mW (150.8 mW) is the macros' stated power,
+  scaled with the clock for 1.2, and 3.0 mW (2.8 mW) leakage. The workload
+  event then takes 47.4 us instead of 52.3 us for about the same energy
+  (9.78 uJ against 9.81 uJ). These are estimates (r16).
+- Leakage. 11,491 of the block's 81,202 cells (14.2%) are SLVT,
+  including the clock trees and clock gates, against none in 1.0 and 1.1.
+  Leakage at TT rises by 0.15 mW (5%); the slow and fast corners' leakage
+  was not computed.
+- Static drop. 0.95% on VDD and 0.99% on VSS (6.9 mV) at the grade's
+  power, against 0.86% and 0.89% for 1.1, so the chip is left 2.05% on
+  VDD and 2.01% on VSS of the 3% budget, under the same conditions as
+  below.
+- Hold. The block's own worst hold slack is +7.8 ps at FF and +25.1 ps
+  at SS (1.1: +7.9 and +19.3 ps).
+- LEF. Outline and pins equal 1.0's. The obstructions add the SLVTN and
+  SLVTP implant layers over the whole die, because the abstract blocks
+  every layer that the block uses.
+- Spares. The grade has its own 689 spare cells in the same 53 regions,
+  all free, listed in its ``spares.txt``; 1.1's used spares do not apply.
+
+Which views belong to which release:
+
+=========== =========================== ================================= =========
+release     LEF                         Liberty                           database
+=========== =========================== ================================= =========
+1.0         ``views/nashik_gnn.lef``    ``views/nashik_gnn_*.lib``        r12
+1.1         ``views/eco1/``             ``views/eco1/``                   r14
+1.2         ``views/g1250/``            ``views/g1250/``                  r17 (= r16)
+=========== =========================== ================================= =========
+
+``make g1250-views`` builds the whole 1.2 package (GDS, LEF, netlists,
+SPEF, func and shift SDC at 0.8 ns, pin order, spare list and the four
+Liberty views) into ``build/g1250/views/`` with the same view script and
+checks; ``make g1250-update-views`` copies the LEF and Liberty views to
+``views/g1250/``, and the grade's sign-off holds them equal to the built
+ones.
+
 Outline and pins
 ----------------
 

@@ -94,6 +94,32 @@ its first read (``THRESHOLD reads 00000000, expected 0000007f``) and on the
 event (the first segment word where the trailer was due), and it fails the
 same way on the 1.0 final netlist (runs/r13).
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 is the function of release 1.1 at 0.8 ns, so its bench is the
+1.1 bench, unchanged and as locked: the copy under ``build/eco1/source``
+with ``eco/tb.patch`` applied. The grade's design description (written by
+``scripts/grade_design.py``) gives clk_core 0.8 ns, and the sign-off bench
+adds ``+period_ns=0.8`` to each of the twelve runs; no run was dropped or
+changed. All 16 checks of the bench passed at 0.8 ns in r16 with the same
+cycle counts as 1.1 (13,460 for the workload, 14,391 for the dense bin
+pair), since the RTL counts cycles and not time. In the same run the
+sign-off command's gate-level runs passed on the grade's synthesized and
+final netlists, and its coverage and mutant checks on the patched RTL.
+
+The own checks of the grade's layout are those of 1.0 on the grade's
+files: layout check, scan shift through all eight chains of the routed
+netlist, reset from unknown on the patched RTL with ``+period_ns=0.8``,
+gather latency (the gather bench counts cycles, so its result does not
+depend on the period; the 5-cycle gather's timing at 0.8 ns is the
+layout's setup check), clock trees against the grade's bounds, SLVT
+share, views, and a new LEF comparison: ``scripts/compare_lef.py`` holds
+the grade's abstract to 1.0's committed outline and pins and lists the
+obstruction layers that differ. Its own test,
+``tests/layout/lef_compare.sh`` (in CI), sees it fail on a copy with one
+pin shape moved by 64 nm and on a copy one row taller.
+
 Unit and block tests
 --------------------
 

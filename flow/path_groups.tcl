@@ -60,4 +60,44 @@ foreach {name options} $groups {
   puts "groups: $line"
 }
 puts $report [format "tns %.1f" [total_negative_slack -max {*}$scene]]
+
+# PORTS IN EVERY MODE AND CORNER
+# Behind the tree, the worst setup and hold slack of the paths from inputs and to outputs, each scene.
+proc worst_end {options} {
+  set scratch $::env(GROUPS_REPORT).part
+  report_checks {*}$options -format end -group_path_count 1 > $scratch
+  set channel [open $scratch]
+  set text [read $channel]
+  close $channel
+  file delete $scratch
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+ \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+if {$stage ne "4_place"} {
+  add_mode shift $::env(SDC_SHIFT)
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  puts $report [format "%-12s %12s %12s %12s %12s" scene "input setup" "input hold" "output setup" "output hold"]
+  foreach scene_name {func_slow func_fast shift_slow shift_fast} {
+    set row [list $scene_name]
+    foreach {check ends} {max -from min -from max -to min -to} {
+      set objects [expr {$ends eq "-from" ? [all_inputs] : [all_outputs]}]
+      set slack [worst_end [list -path_delay $check -scene $scene_name $ends $objects]]
+      if {$slack eq ""} {
+        error "path groups: no port path in $scene_name"
+      }
+      lappend row $slack
+    }
+    set line [format "%-12s %12.2f %12.2f %12.2f %12.2f" {*}$row]
+    puts $report $line
+    puts "ports: $line"
+  }
+}
 close $report

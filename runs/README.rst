@@ -22,6 +22,9 @@ r11   whole sign-off   +34.2 (w)  0         +7.9      0        0     15,374 (c) 
 r12   release run      +34.2 (w)  0         +7.9      0        0     15,374 (c)   release 1.0: SIGNOFF PASS, release bars
 r13   ECO, sign-off    +34.2 (w)  0         +7.9      0        0     15,374 (c)   1.1 on 14 spares, metal only; its record
 r14   release run      +34.2 (w)  0         +7.9      0        0     15,374 (c)   release 1.1: both configurations pass
+r15   1.2 placement    +27.4      0         n/a       n/a      n/a   14,121 (p)   1.2 at 0.8 ns: plan stands, SLVT 12.5%
+r16   1.2 sign-off     +34.2 (w)  0         +7.8      0        0     14,532 (c)   1.2 SIGNOFF PASS; third tree; its record
+r17   release run      +34.2 (w)  0         +7.8      0        0     14,532 (c)   release 1.2: all three configurations pass
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
@@ -29,3 +32,7 @@ r14   release run      +34.2 (w)  0         +7.9      0        0     15,374 (c) 
 (s): synthesized cell area; the routed area is in the record.
 (w): sign-off's worst setup slack over both modes and both corners.
 (c): sign-off's cell_area_um2 figure of the final layout.
+(p): the placement's design area less the macros' 6,802 um2.
+
+Rows r15 on are the 1.25 GHz grade (release 1.2) at 0.8 ns, except
+release runs, which judge every release.

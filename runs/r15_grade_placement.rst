@@ -4,8 +4,9 @@ r15: release 1.2, synthesis and first placement at 0.8 ns
 The 1.25 GHz grade (release 1.2) takes the function of release 1.1, the
 patched copy of ``eco/``, and builds it anew with clk_core at 0.8 ns in
 the outline, pins and pin order of 1.0. This run made its synthesis and
-placement (``make g1250-place``, working tree of 8a2eae4) and judged the
-plan there, before any routing. The worst path of each group comes from
+placement (``make g1250-place``, with the sources of 8a2eae4) and judged
+the plan there, before any routing. The runs r16 and r17 rebuilt the same
+placement byte for byte. The worst path of each group comes from
 ``make g1250-path-groups STAGE=4_place`` (``flow/path_groups.tcl``), with
 estimated wires and ideal clocks at SS in the func mode; the 1.0 column
 is the same script on 1.0's placement at 0.8888 ns.
@@ -50,7 +51,7 @@ accumulate loop  +76.5 ps           +71.0 ps           acc bank 5 ``wdata_in[0]`
 gather           +53.4 ps           +27.5 ps           ``u_gather.out_credit_q[3]``
 scatter          +127.6 ps          +144.1 ps          lane 0 ``stage_message_q[14]``
 edge builder     +59.8 ps           +42.7 ps           ``u_edge_builder.next_source_left[9]``
-input ports      +53.4 ps           +27.5 ps           ``seg_ready`` to ``u_gather.out_credit_q[3]``
+input ports      +53.4 ps           +27.5 ps           ``u_gather.out_credit_q[3]``
 output ports     +105.1 ps          +93.2 ps           ``seg_valid``
 ================ ================== ================== =====================================
 
