@@ -1,6 +1,8 @@
 # SYNTHESIS
 SYNTH_THREADS ?= 4
 SYNTH = gatesyn tools/synth.tcl
+# The same synthesis keeping every module, for counting cells by unit.
+SYNTH_UNITS = gatesyn tools/synth_units.tcl
 
 # PLACE AND ROUTE
 PNR_THREADS ?= 4
