@@ -48,6 +48,7 @@ FORCE:
 -include scripts/checks.mk
 include eco/eco1.mk
 include flow/grade_1250.mk
+include bank4/bank4.mk
 
 PLACED_DEF ?= $(RESULTS)/place.def
 PLACED_NETLIST ?= $(RESULTS)/place.v
@@ -126,7 +127,8 @@ OWN_CHECKS := check-layout-final scan-shift reset-x gather route-checks views
 # Hold buffers and repair raise the utilization after placement, so the final layout is held to the
 # starting figure and a wider band.
 check-layout-final: $(FINAL_FILES)
-	python3 scripts/check_layout.py --def $(RESULTS)/eco.def --netlist $(NETLIST) --utilization 52 70
+	python3 scripts/check_layout.py --def $(RESULTS)/eco.def --netlist $(NETLIST) --utilization 52 70 \
+		--settings flow/settings.tcl $(FLOW_GRADE)
 
 gather:
 	BUILD_DIR=$(BUILD)/gather tests/gather/run.sh
@@ -137,19 +139,22 @@ own-checks: $(FINAL_FILES)
 			SCAN_NETLIST=$(RESULTS)/eco.v SCAN_CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	done; exit $$status
 
-# Release 1.0 is built from the frozen sources, release 1.1 by its ECO on the routed 1.0 database and
-# release 1.2, the 1.25 GHz grade, anew from the 1.1 sources. The three configurations are then judged
-# one after the other, since two runs side by side overran the memory, and the own checks of the three
-# layouts follow.
+# Release 1.0 is built from the frozen sources, release 1.1 by its ECO on the routed 1.0 database,
+# release 1.2, the 1.25 GHz grade, anew from the 1.1 sources, and release 1.3, the four-bank derivative,
+# anew from the 1.1 sources with its own patches. The four configurations are then judged one after the
+# other, since two runs side by side overran the memory, and the own checks of the four layouts follow.
 signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES) $(ECO1_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory g1250
+	$(MAKE) --no-print-directory bank4
 	@status=0; \
 		signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		signoff run $(G1250_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+		signoff run $(BANK4_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-		$(MAKE) --no-print-directory g1250-own-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory g1250-own-checks || status=1; \
+		$(MAKE) --no-print-directory bank4-own-checks || status=1; exit $$status
 
 # Release 1.0 alone.
 .PHONY: signoff-1.0

@@ -35,12 +35,12 @@ proc find_macros {master pattern} {
   return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
 }
 
-set node_banks [find_macros fakeregfile_64x64 $node_bank_pattern]
-set acc_banks [find_macros fakeregfile_64x64 $acc_bank_pattern]
+set node_banks [find_macros $bank_master $node_bank_pattern]
+set acc_banks [find_macros $bank_master $acc_bank_pattern]
 set edge_banks [find_macros fakeram7_256x34 *]
 set weight_memory [lindex [find_macros fakeram7_64x256 *] 0]
 set shared_banks [lmap inst $node_banks {expr {$inst in $acc_banks ? $inst : [continue]}}]
-if {[llength $node_banks] != 8 || [llength $acc_banks] != 8 || [llength $shared_banks] != 0
+if {[llength $node_banks] != $bank_count || [llength $acc_banks] != $bank_count || [llength $shared_banks] != 0
     || [llength $edge_banks] != 4 || $weight_memory eq ""} {
   error "macros: [llength $node_banks] node banks, [llength $acc_banks] accumulator banks,\
     [llength $edge_banks] edge banks, weight memory '$weight_memory'"
@@ -110,8 +110,22 @@ set slice_pitch [snap [expr {2 * $macro_halo + $rf_height}] $macro_step up]
 set pair_width [pair_width $edge_width]
 set weight_zone [snap [expr {2 * $macro_halo + $weight_width}] $site_width up]
 set band_height [expr {2 * $macro_halo + max($weight_height, $edge_height)}]
-set least_width [expr {$west_channel + 6 * $slice_width + $east_margin}]
-set least_height [expr {$band_height + 2 * $slice_pitch + $macro_step}]
+# Eight slices stand two high in each arm of the U with four more along the north edge; four stand one
+# in each arm, raised onto the south band, and two along the north edge.
+switch $bank_count {
+  8 {
+    set least_width [expr {$west_channel + 6 * $slice_width + $east_margin}]
+    set least_height [expr {$band_height + 2 * $slice_pitch + $macro_step}]
+  }
+  4 {
+    set arm_row [snap [expr {$band_height + $macro_halo}] $macro_step up]
+    set least_width [expr {$west_channel + 4 * $slice_width + $east_margin}]
+    set least_height [expr {$arm_row + $rf_height + $macro_halo}]
+  }
+  default {
+    error "no slice arrangement for $bank_count banks"
+  }
+}
 
 if {$core_width < $least_width - 1e-6 || $core_height < $least_height - 1e-6} {
   error [format "the fixed core %.2f x %.2f um is smaller than the macro arrangement's %.2f x %.2f um" \
@@ -140,15 +154,23 @@ proc place_slice {index x y} {
 set west_arm $west_channel
 set east_arm [expr {$core_width - $east_margin - $slice_width}]
 set upper_row [snap [expr {$core_height - $macro_halo - $rf_height}] $macro_step down]
-set lower_row [expr {$upper_row - $slice_pitch}]
-place_slice 0 $west_arm $lower_row
-place_slice 1 $west_arm $upper_row
-set north_gap [snap [expr {($east_arm - $west_arm - 5 * $slice_width) / 5}] $site_width down]
-for {set slice 2} {$slice < 6} {incr slice} {
-  place_slice $slice [expr {$west_arm + ($slice - 1) * ($slice_width + $north_gap)}] $upper_row
+if {$bank_count == 8} {
+  set lower_row [expr {$upper_row - $slice_pitch}]
+  place_slice 0 $west_arm $lower_row
+  place_slice 1 $west_arm $upper_row
+  set north_gap [snap [expr {($east_arm - $west_arm - 5 * $slice_width) / 5}] $site_width down]
+  for {set slice 2} {$slice < 6} {incr slice} {
+    place_slice $slice [expr {$west_arm + ($slice - 1) * ($slice_width + $north_gap)}] $upper_row
+  }
+  place_slice 6 $east_arm $lower_row
+  place_slice 7 $east_arm $upper_row
+} else {
+  set north_gap [snap [expr {($east_arm - $west_arm - 3 * $slice_width) / 3}] $site_width down]
+  place_slice 0 $west_arm $arm_row
+  place_slice 1 [expr {$west_arm + $slice_width + $north_gap}] $upper_row
+  place_slice 2 [expr {$east_arm - $slice_width - $north_gap}] $upper_row
+  place_slice 3 $east_arm $arm_row
 }
-place_slice 6 $east_arm $lower_row
-place_slice 7 $east_arm $upper_row
 
 # PIN ORDER
 set pin_order [dict create]
@@ -185,6 +207,7 @@ foreach {west east} $edge_banks pair {0 1} {
 foreach group {ahb hit seg} {
   set ports [dict get $pin_groups $group]
   set pitch [expr {$zone_width($group) / [llength $ports]}]
+  puts [format "pins: %s %d on the south edge at a pitch of %.3f um" $group [llength $ports] $pitch]
   set x [expr {$core_x + $zone_start($group) + $pitch / 2}]
   foreach port $ports {
     place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary

@@ -32,7 +32,7 @@ floorplan: $(RESULTS)/1_floorplan.odb
 place: $(PLACED_DEF)
 
 check-layout: $(PLACED_DEF)
-	python3 scripts/check_layout.py --def $(PLACED_DEF) --netlist $(NETLIST)
+	python3 scripts/check_layout.py --def $(PLACED_DEF) --netlist $(NETLIST) --settings flow/settings.tcl $(FLOW_GRADE)
 
 ci-place: place check-layout
 
@@ -116,7 +116,7 @@ route-checks: clock-checks vt-check
 clock-checks: $(CHECKED_DEF)
 	@for corner in SS FF; do \
 		CLOCK_DEF=$(CHECKED_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$$corner CLOCK_SPEF=$(RESULTS)/clock_$$corner.spef \
-		CLOCK_MAX_SKEW=$(CLOCK_SKEW_LIMIT_PS) CLOCK_MAX_LATENCY=$(CLOCK_LATENCY_LIMIT_PS) \
+		CLOCK_MAX_SKEW=$(CLOCK_SKEW_LIMIT_PS) CLOCK_MAX_LATENCY=$(CLOCK_LATENCY_LIMIT_PS) CLOCK_MACROS="$(MACROS)" \
 		$(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl > $(RESULTS)/clock_$$corner.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \

@@ -6,6 +6,8 @@ set site_name asap7sc7p5t
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_flavours {L SL}
 set macro_masters {fakeregfile_64x64 fakeram7_256x34 fakeram7_64x256}
+set bank_master fakeregfile_64x64
+set bank_count 8
 set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
@@ -80,8 +82,9 @@ set tree_threads 8
 set route_threads 8
 set other_threads 4
 
-# SPEED GRADE
-# A grade's own settings, in the file that FLOW_GRADE names, follow those above and replace them.
+# SPEED GRADE OR DERIVATIVE
+# A grade's or a derivative's own settings, in the file that FLOW_GRADE names, follow those above and
+# replace them.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
   source $::env(FLOW_GRADE)
 }

@@ -12,12 +12,13 @@ BUFFERS = re.compile(r"^(BUF|INV|HB|CKINV)")
 FLOPS = re.compile(r"^(DFF|SDF)")
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"^set (\w+) (.+)$", line.rstrip())
-        if match:
-            settings[match.group(1)] = match.group(2).strip().strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^set (\w+) (.+)$", line.rstrip())
+            if match:
+                settings[match.group(1)] = match.group(2).strip().strip("{}")
     return settings
 
 
@@ -225,13 +226,14 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="layout", default=os.path.join(results, "4_place.def"))
     parser.add_argument("--netlist", default=os.environ.get("NETLIST", os.path.join(root, "build", "synth", "nashik_gnn.v")))
-    parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
+    parser.add_argument("--settings", nargs="+", default=[os.path.join(root, "flow", "settings.tcl")],
+                        help="the flow's settings, then a grade's or derivative's, which replace them")
     parser.add_argument("--pin-order", default=os.path.join(root, "flow", "pin_order.txt"))
     parser.add_argument("--utilization", type=float, nargs=2, default=(52.0, 60.0), metavar=("LOW", "HIGH"))
     parser.add_argument("--spares", help="the spare list after an ECO, with the spares that it used marked 'used'")
     arguments = parser.parse_args()
 
-    for path in (arguments.layout, arguments.netlist, arguments.settings, arguments.pin_order) + \
+    for path in (arguments.layout, arguments.netlist, *arguments.settings, arguments.pin_order) + \
             ((arguments.spares,) if arguments.spares else ()):
         if not os.path.isfile(path):
             sys.exit(f"FAIL: {path} is missing")
@@ -354,15 +356,16 @@ def main():
 
     # MACRO ORIENTATION
     problems = []
-    expected = [(settings["node_bank_pattern"], settings["node_bank_orient"], "fakeregfile_64x64"),
-                (settings["acc_bank_pattern"], settings["acc_bank_orient"], "fakeregfile_64x64")]
+    banks = int(settings["bank_count"])
+    expected = [(settings["node_bank_pattern"], settings["node_bank_orient"], settings["bank_master"]),
+                (settings["acc_bank_pattern"], settings["acc_bank_orient"], settings["bank_master"])]
     counts = []
     for pattern, orient, master in expected:
         regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
         found = [name for name, entry in macros.items() if entry["master"] == master and regex.match(plain(name))]
         counts.append(len(found))
-        if len(found) != 8:
-            problems.append(f"{len(found)} macros match {pattern}, not 8")
+        if len(found) != banks:
+            problems.append(f"{len(found)} macros of {master} match {pattern}, not {banks}")
         for name in found:
             where = macros[name]["where"]
             if where and ORIENTS[where[2]] != orient:

@@ -1,9 +1,12 @@
 # Clock latency and skew of every register at one corner of the routed layout, read by openroad.
 # Environment: PLATFORM_DIR, CLOCK_DEF, CLOCK_SDC, CLOCK_CORNER (SS or FF), CLOCK_SPEF (written),
-# CLOCK_MAX_SKEW and CLOCK_MAX_LATENCY in ps.
+# CLOCK_MAX_SKEW and CLOCK_MAX_LATENCY in ps, and CLOCK_MACROS if the macros are not those of 1.0.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CLOCK_CORNER)
 set macros {fakeregfile_64x64 fakeram7_256x34 fakeram7_64x256}
+if {[info exists ::env(CLOCK_MACROS)]} {
+  set macros $::env(CLOCK_MACROS)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L SL} {
