@@ -163,3 +163,73 @@ Minor findings
      - Fed at the M9 pins, straps sized from the drop at the workload's
        power.
      - sign-off ir
+
+Release 1.3: four-bank derivative
+---------------------------------
+
+The plan of the derivative with four node and four accumulator banks of
+128 x 64 was reviewed in the same way. Its rows cover the derivative only;
+the rows above still hold for it, with four banks where they name eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-11
+     - Worst-case cycles. 256 sources spread over bins b-1, b and b+1 of
+       one superlayer against 256 candidates in bin b of the next refill
+       the 64-hit candidate buffer 12 times (192 fill cycles at four a
+       cycle). With every sort pair in one bank and every edge joining one
+       bank, the event comes to about 14,750 cycles. The plan's "about
+       14,500" left out 1.1's measured one-bank overhead.
+     - serious
+     - The worst case is stated from the measured 1.1 runs plus the
+       derivative's deltas, about 14,750 cycles.
+     - bench run of the three-bin, one-bank, interleaved frame on the
+       derivative, with its cycle count printed beside the workload's
+   * - DR-12
+     - Base of the derivative. The plan cited 1.0 for the one-lane case
+       and did not say that the derivative carries the 1.1 patch
+       (THRESHOLD resets to 0x7F).
+     - serious
+     - The derivative is the frozen sources with the 1.1 patch and the
+       four-bank change, and 1.1's figures are the comparison throughout.
+       Releases 1.0, 1.1 and 1.2 rebuild byte for byte.
+     - bench run ``core_reset,threshold_reset`` on the derivative's RTL
+       and sign-off's gate-level runs of its netlist; the release run's
+       byte-for-byte comparison of the three released levels
+   * - DR-13
+     - Requirements. They list eight and eight 64 x 64 banks and 21
+       macros, and the gather-latency criterion names eight node banks,
+       which the derivative cannot meet as written.
+     - serious
+     - The derivative differs from the requirements in three places only:
+       the memories, 13 macros, and gather latency for each of four node
+       banks. Every other target and exit criterion stands.
+     - gather-latency check on each of the four node banks; sign-off
+       against limits equal to the block's but for size, macro power and
+       outline
+   * - DR-14
+     - South band. The core narrows by about 24 um while the band keeps
+       the weight macro, the edge banks and the west channel, so its logic
+       width falls from about 156 to 132 um and its density rises from
+       about 53% to 63% before tree and hold buffers.
+     - serious
+     - The MAC array stays inside the U, and the edge builder's compare
+       array is planned at the band's north side next to the U.
+     - first placement record with the density of each region and the
+       worst paths of the edge builder and the ports
+   * - DR-15
+     - Macro power density. A slice carries 6 mW of macros on about
+       1,400 um2 (4.3 W/mm2, about 5.3 W/mm2 with its lane) against about
+       2.5 W/mm2 in 1.0, for which the grid was sized.
+     - serious
+     - The density is stated in the plan, and the M5 straps over the
+       macros are sized from it.
+     - sign-off's static drop on the derivative's layout, at most 3% on
+       each rail, with the worst point's place in the record
