@@ -69,6 +69,16 @@ bank4-unit-cells: $(BANK4)/units/1.1/$(TOP).v $(BANK4)/units/4bank/$(TOP).v
 	python3 scripts/unit_cells.py $(BANK4)/units/1.1/$(TOP).v --csv $(BANK4)/units/1.1.csv
 	python3 scripts/unit_cells.py $(BANK4)/units/4bank/$(TOP).v --csv $(BANK4)/units/4bank.csv
 
+# The derivative's bench on the 1.1 RTL, for the records' cycle figures against 1.1.
+.PHONY: bank4-bench-on-1.1
+bank4-bench-on-1.1: $(BANK4)/design.json $(ECO1)/design.json
+	@mkdir -p $(BANK4)/bench_on_1.1
+	$(SIM) $(SIM_RANDOM_START) $(ECO1_RTL) $(ECO1_SOURCE)/tb/macros/*.sv $(ECO1_SOURCE)/tb/cells/*.sv \
+		$(BANK4_SOURCE)/tb/nashik_gnn_tb.sv --top nashik_gnn_tb +test=workload,dense,three_bin \
+		+period_ns=$(CORE_PERIOD_NS) > $(BANK4)/bench_on_1.1/run.log 2>&1 || { tail -n 20 $(BANK4)/bench_on_1.1/run.log; exit 1; }
+	@grep -h "FIGURE\|core cycles" $(BANK4)/bench_on_1.1/run.log
+	@tail -n 1 $(BANK4)/bench_on_1.1/run.log | grep -q "BENCH PASS"
+
 # SYNTHESIS AND LAYOUT
 .PHONY: bank4-synth bank4-floorplan bank4-place bank4-regions bank4-route bank4 bank4-picture bank4-placed-picture
 bank4-synth: $(BANK4)/design.json
@@ -129,7 +139,7 @@ bank4-check-layout: $(BANK4)/design.json
 
 bank4-scan-shift: $(BANK4)/design.json
 	$(BANK4_MAKE) scan-shift SCAN_NETLIST=$(BANK4_RESULTS)/eco.v SCAN_CHAINS=$(BANK4_RESULTS)/scan_chains.txt \
-		SCAN_OUT=$(BANK4)/checks/scan
+		SCAN_OUT=$(BANK4)/checks/scan SCAN_ARGS="--macros $(BANK4_SOURCE)/tb/macros"
 
 bank4-reset-x: $(BANK4)/design.json
 	SEEDS="$(RESET_X_SEEDS)" SIM_THREADS=$(CHECK_THREADS) RESET_X_OUT=$(CURDIR)/$(BANK4)/checks/reset_x \
@@ -140,6 +150,12 @@ bank4-gather: $(BANK4)/design.json
 
 bank4-route-checks: $(BANK4)/design.json
 	$(BANK4_MAKE) route-checks CHECKED_DEF=$(BANK4_RESULTS)/eco.def CHECKED_NETLIST=$(BANK4_RESULTS)/eco.v
+
+# Port allowance at SS, with sign-off's parasitics once its run has written them.
+.PHONY: bank4-port-allowance
+bank4-port-allowance: $(BANK4)/design.json
+	$(BANK4_MAKE) port-allowance CHECKED_DEF=$(BANK4_RESULTS)/eco.def \
+		PORT_SPEF=$(wildcard $(BUILD)/signoff/$(TOP)_4bank/parasitics/SS.spef)
 
 bank4-own-checks: $(BANK4)/design.json
 	@status=0; for check in $(BANK4_OWN_CHECKS); do \

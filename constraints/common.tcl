@@ -16,7 +16,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM macros have only a typical view, so their delays carry twice the derate of the cells.
-set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x34 */fakeram7_64x256}]
+set sram_cells [get_lib_cells {*/fakeregfile_* */fakeram7_256x34 */fakeram7_64x256}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 

@@ -139,16 +139,42 @@ initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 source $platform/openRoad/make_tracks.tcl
 
 # MACRO PLACEMENT
-proc place_pair {west east x y west_orient east_orient} {
+# A bank's pin edge may be moved east by up to seven sites, so that an M5 track lies on the edge or at
+# most pin_edge_track um outside it (settings, bank_master).
+proc edge_on_track {inst x orient} {
+  if {$::pin_edge_track eq ""} {
+    return $x
+  }
+  set width [[$inst getMaster] getWidth]
+  set pattern [[$::block findTrackGrid [$::tech findLayer M5]] getGridPatternX 0]
+  lassign $pattern origin count step
+  set most [expr {round($::pin_edge_track * $::dbu)}]
+  for {set sites 0} {$sites < 8} {incr sites} {
+    set left [expr {round(($x + $sites * $::site_width) * $::dbu)}]
+    if {$orient eq "MY"} {
+      set outside [expr {($step - ($left + $width - $origin) % $step) % $step}]
+    } else {
+      set outside [expr {($left - $origin) % $step}]
+    }
+    if {$outside <= $most} {
+      return [microns $left]
+    }
+  }
+  error "no place within eight sites of $x puts an M5 track at the pin edge of [$inst getName]"
+}
+
+proc place_pair {west east x y west_orient east_orient {on_track 0}} {
   set x [expr {$::core_x + $x + $::halo_x}]
   set y [expr {$::core_y + $y}]
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation $west_orient -exact
+  set west_x [expr {$on_track ? [edge_on_track $west $x $west_orient] : $x}]
+  place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation $west_orient -exact
   set x [expr {$x + [pair_pitch [microns [[$west getMaster] getWidth]]]}]
-  place_macro -macro_name [$east getName] -location [list $x $y] -orientation $east_orient -exact
+  set east_x [expr {$on_track ? [edge_on_track $east $x $east_orient] : $x}]
+  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation $east_orient -exact
 }
 
 proc place_slice {index x y} {
-  place_pair [lindex $::node_banks $index] [lindex $::acc_banks $index] $x $y $::node_bank_orient $::acc_bank_orient
+  place_pair [lindex $::node_banks $index] [lindex $::acc_banks $index] $x $y $::node_bank_orient $::acc_bank_orient 1
 }
 
 set west_arm $west_channel

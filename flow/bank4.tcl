@@ -10,5 +10,12 @@ set bank_count 4
 # FLOORPLAN
 # Derived once from the derivative's frozen netlist at 52% starting utilization, about 2:1 with the long
 # edge south; the core stands one macro step (2.16 um) inside the die.
-set die_area {0 0 247.698 126.09}
-set core_area {2.16 2.16 245.538 123.93}
+set die_area {0 0 239.49 122.04}
+set core_area {2.16 2.16 237.33 119.88}
+
+# MACRO PINS
+# The 128 x 64 register file's supply stripes on M4 start 48 nm inside its pin edge (the 64 x 64's
+# 96 nm). Where an M5 track crossed a pin 8 to 12 nm inside the edge, the router dropped its vias there,
+# against the stripes, and left about 970 spacing faults at two banks in the first route (r19). Each
+# bank's pin edge is moved onto a track, or to where one lies at most 12 nm outside it.
+set pin_edge_track 0.012

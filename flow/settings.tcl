@@ -28,6 +28,9 @@ set node_bank_pattern *u_*node*
 set acc_bank_pattern *u_*acc*
 set node_bank_orient MY
 set acc_bank_orient R0
+# Largest distance in um from a bank's pin edge out to the nearest M5 track; empty, the banks stay where
+# the arrangement puts them.
+set pin_edge_track {}
 set signal_layers M2-M7
 set supply_pin_layer M9
 

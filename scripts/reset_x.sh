@@ -23,7 +23,8 @@ MAKE
 # SOURCES
 mapfile -t rtl < <(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 sources=()
-for file in "${rtl[@]}" tb/macros/*.sv tb/cells/*.sv tests/reset/reset_x_tb.sv; do
+# The models are those of this tree, whatever the working folder.
+for file in "${rtl[@]}" $(cd "$root" && echo tb/macros/*.sv tb/cells/*.sv) tests/reset/reset_x_tb.sv; do
   sources+=("$root/$file")
 done
 for file in "${sources[@]}"; do

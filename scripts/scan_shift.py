@@ -29,6 +29,7 @@ def parse_arguments():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for build and run together")
     parser.add_argument("--reset-low", action="store_true", help="hold both resets asserted during the shift")
+    parser.add_argument("--macros", default=str(ROOT / "tb/macros"), help="folder of the macros' simulation models")
     return parser.parse_args()
 
 
@@ -142,7 +143,9 @@ def main():
     # SIMULATION
     models = write_models(cells, out)
     probes = write_probes(chains, out)
-    macro_models = sorted((ROOT / "tb/macros").glob("*.sv"))
+    macro_models = sorted(Path(arguments.macros).glob("*.sv"))
+    if not macro_models:
+        sys.exit(f"SCAN no macro model in {arguments.macros}")
     bench = ROOT / "tests/scan/scan_shift_tb.sv"
     command = simulator(arguments.seed, arguments.threads) + [
         f"+incdir+{out}", "+define+SCAN_PROBES",

@@ -87,9 +87,6 @@ built = "build/bank4/views/nashik_gnn.lef"
 committed = "views/bank4/nashik_gnn_*.lib"
 built = "build/bank4/views/nashik_gnn_*.lib"
 
-# FROZEN
-# The interface of 1.1: the derivative keeps the ports of the routed 1.0 database, read as its DEF, and
-# their order along each edge, in an outline of its own.
-[frozen]
-start = "build/pnr/eco.def"
-keep = ["ports", "pin_order"]
+# The outline and pin places are the derivative's own, and its pins keep 1.0's order, which the own layout
+# check holds. There is no frozen start: the check reads a start with this configuration's macros, and
+# 1.0's database holds the 64 x 64 register files.
