@@ -154,7 +154,21 @@ signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES) $(ECO1_SIGNOFF_INPUTS)
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 		$(MAKE) --no-print-directory g1250-own-checks || status=1; \
-		$(MAKE) --no-print-directory bank4-own-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory bank4-own-checks || status=1; \
+		$(MAKE) --no-print-directory worst-paths || status=1; exit $$status
+
+# WORST PATHS OF SIGN-OFF
+# The worst setup and hold path of each mode and corner in the sign-off runs of the four levels, for the
+# release record; the test shows the script failing on cut and broken copies of one level's reports.
+SIGNOFF_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1250 $(TOP)_4bank
+
+.PHONY: worst-paths worst-paths-test
+worst-paths:
+	python3 scripts/worst_paths.py $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level)) \
+		| tee $(BUILD)/signoff/worst_paths.txt
+
+worst-paths-test:
+	WORST_PATHS_TEST_OUT=$(BUILD)/checks/worst_paths tests/signoff/worst_paths.sh $(BUILD)/signoff/$(TOP)_4bank
 
 # Release 1.0 alone.
 .PHONY: signoff-1.0
@@ -168,7 +182,7 @@ signoff-1.0: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 spare-check-test: $(PLACED_DEF)
 	tests/layout/spare_region.sh $(PLACED_DEF) $(NETLIST)
 
-CI_STEPS := bench eco1-bench g1250-bench lef-check-test place check-layout spare-check-test equiv-place early
+CI_STEPS := bench eco1-bench g1250-bench bank4-bench bank4-mutants lef-check-test place check-layout spare-check-test equiv-place early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

@@ -36,6 +36,12 @@ check-layout: $(PLACED_DEF)
 
 ci-place: place check-layout
 
+# Density of the south band, the inside of the U and a grid of tiles.
+.PHONY: region-density
+region-density: $(PLACED_DEF)
+	python3 scripts/region_density.py --def $(PLACED_DEF) --settings flow/settings.tcl $(FLOW_GRADE) \
+		--output $(RESULTS)/4_place_regions.txt
+
 picture: $(RESULTS)/placed.png
 
 $(RESULTS)/placed.png: $(PLACED_DEF) flow/picture.tcl
@@ -106,6 +112,7 @@ $(eval $(call gds_stream,$(ECO_DEF),$(RESULTS)/eco.gds))
 # Sign-off does not measure these. Each script exits non-zero when its figure is out of bounds.
 CLOCK_SKEW_LIMIT_PS ?= 40
 CLOCK_LATENCY_LIMIT_PS ?= 360
+CLOCK_CORNERS ?= SS FF
 SLVT_LIMIT_PCT ?= 32
 CHECKED_DEF ?= $(ROUTED_DEF)
 CHECKED_NETLIST ?= $(ROUTED_NETLIST)
@@ -114,16 +121,32 @@ CHECKED_NETLIST ?= $(ROUTED_NETLIST)
 route-checks: clock-checks vt-check
 
 clock-checks: $(CHECKED_DEF)
-	@for corner in SS FF; do \
+	@for corner in $(CLOCK_CORNERS); do \
 		CLOCK_DEF=$(CHECKED_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$$corner CLOCK_SPEF=$(RESULTS)/clock_$$corner.spef \
 		CLOCK_MAX_SKEW=$(CLOCK_SKEW_LIMIT_PS) CLOCK_MAX_LATENCY=$(CLOCK_LATENCY_LIMIT_PS) CLOCK_MACROS="$(MACROS)" \
 		$(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl > $(RESULTS)/clock_$$corner.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	grep -h "^clock tree" $(RESULTS)/clock_SS.log $(RESULTS)/clock_FF.log; \
-	grep -q "^clock tree: clk_core at SS" $(RESULTS)/clock_SS.log && grep -q "^clock tree: clk_core at FF" $(RESULTS)/clock_FF.log \
-		|| { tail -n 5 $(RESULTS)/clock_SS.log $(RESULTS)/clock_FF.log; exit 1; }; \
+	for corner in $(CLOCK_CORNERS); do \
+		grep -h "^clock tree" $(RESULTS)/clock_$$corner.log; \
+		grep -q "^clock tree: clk_core at $$corner" $(RESULTS)/clock_$$corner.log \
+			|| { tail -n 5 $(RESULTS)/clock_$$corner.log; exit 1; }; \
+	done; \
 	exit $$failed
+
+# PORT ALLOWANCE
+# Clock-to-output and logic behind each output port's register and the least insertion that the inputs
+# ask for, at one corner of the checked layout (implementation notes, Clock trees). PORT_SPEF names
+# sign-off's parasitics of that layout; empty, the layout is extracted.
+PORT_CORNER ?= SS
+PORT_SPEF ?=
+
+.PHONY: port-allowance
+port-allowance: $(CHECKED_DEF) $(PORT_SPEF)
+	PORT_DEF=$(CHECKED_DEF) PORT_SDC=$(SDC_FUNC) PORT_CORNER=$(PORT_CORNER) PORT_SPEF=$(PORT_SPEF) PORT_MACROS="$(MACROS)" \
+		$(PNR) flow/port_allowance.tcl > $(RESULTS)/port_allowance_$(PORT_CORNER).log 2>&1 \
+		|| { tail -n 20 $(RESULTS)/port_allowance_$(PORT_CORNER).log; exit 1; }
+	@grep "^allowance:" $(RESULTS)/port_allowance_$(PORT_CORNER).log
 
 vt-check: $(CHECKED_NETLIST)
 	python3 scripts/vt_share.py $(CHECKED_NETLIST) --flavour SL --max-pct $(SLVT_LIMIT_PCT)
