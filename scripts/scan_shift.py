@@ -143,7 +143,7 @@ def main():
     # SIMULATION
     models = write_models(cells, out)
     probes = write_probes(chains, out)
-    macro_models = sorted(Path(arguments.macros).glob("*.sv"))
+    macro_models = sorted(Path(arguments.macros).resolve().glob("*.sv"))
     if not macro_models:
         sys.exit(f"SCAN no macro model in {arguments.macros}")
     bench = ROOT / "tests/scan/scan_shift_tb.sv"
