@@ -25,6 +25,10 @@ r14   release run      +34.2 (w)  0         +7.9      0        0     15,374 (c) 
 r15   1.2 placement    +27.4      0         n/a       n/a      n/a   14,121 (p)   1.2 at 0.8 ns: plan stands, SLVT 12.5%
 r16   1.2 sign-off     +34.2 (w)  0         +7.8      0        0     14,532 (c)   1.2 SIGNOFF PASS; third tree; its record
 r17   release run      +34.2 (w)  0         +7.8      0        0     14,532 (c)   release 1.2: all three configurations pass
+r18   1.3 synthesis    -21.7 (e)  n/a       n/a       n/a      n/a   9,076        1.3 RTL frozen: 56,390 cells, 13,740 cycles
+r19   1.3 route        +33.5 (f)  0         +7.5 (f)  0        0     10,688 (p)   bank pin edges on M5 tracks: 1,122 to 0
+r20   1.3 sign-off     +39.3 (w)  0         +6.7      0        0     11,848 (c)   29 pass; frozen start unreadable, dropped
+r21   1.3 sign-off     +39.3 (w)  0         +6.7      0        0     11,848 (c)   1.3 SIGNOFF PASS; its record
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
@@ -32,7 +36,9 @@ r17   release run      +34.2 (w)  0         +7.8      0        0     14,532 (c) 
 (s): synthesized cell area; the routed area is in the record.
 (w): sign-off's worst setup slack over both modes and both corners.
 (c): sign-off's cell_area_um2 figure of the final layout.
-(p): the placement's design area less the macros' 6,802 um2.
+(p): the placement's design area less the macros' area (6,802 um2; 5,304
+um2 for 1.3).
 
-Rows r15 on are the 1.25 GHz grade (release 1.2) at 0.8 ns, except
-release runs, which judge every release.
+Rows r15 to r17 are the 1.25 GHz grade (release 1.2) at 0.8 ns and rows
+r18 on the four-bank derivative (release 1.3), except release runs, which
+judge every release.

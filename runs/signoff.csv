@@ -29,6 +29,22 @@ nashik_gnn_1250,setup_slack_ns,0.034189
 nashik_gnn_1250,synth_cells,70304
 nashik_gnn_1250,timed_endpoints,116781
 nashik_gnn_1250,wire_length_um,686000
+nashik_gnn_4bank,bench_dense_cycles,14453
+nashik_gnn_4bank,bench_event_cycles,13740
+nashik_gnn_4bank,bench_three_bin_cycles,14781
+nashik_gnn_4bank,cell_area_um2,11847.5
+nashik_gnn_4bank,core_area_um2,27684.2
+nashik_gnn_4bank,die_area_um2,29227.4
+nashik_gnn_4bank,excepted_endpoints,1240
+nashik_gnn_4bank,exceptions,13
+nashik_gnn_4bank,hold_slack_ns,0.006737
+nashik_gnn_4bank,max_delays_ns,0.8888
+nashik_gnn_4bank,period_ns,0.8888
+nashik_gnn_4bank,power_mw,133.048
+nashik_gnn_4bank,setup_slack_ns,0.039333
+nashik_gnn_4bank,synth_cells,56520
+nashik_gnn_4bank,timed_endpoints,84448
+nashik_gnn_4bank,wire_length_um,524870
 nashik_gnn_eco1,bench_dense_cycles,14391
 nashik_gnn_eco1,bench_event_cycles,13460
 nashik_gnn_eco1,cell_area_um2,15373.8
