@@ -126,10 +126,57 @@ lead, this halved the hold misses before repair and saved about 530 hold
 buffers (r03).
 
 Tree wires are estimated on M5. The own clock check holds each tree to
-40 ps of skew and 360 ps of insertion delay at SS and FF. These bounds come
-from the port rule of sign-off (registers on port paths within 30 ps of the
-mean at ASAP7) and from the 400 ps output budget, of which the tree may
-take no more than the period less the budget and a register's delay.
+40 ps of skew and 360 ps of insertion delay at SS and FF. The skew bound
+comes from the port rule of sign-off (registers on port paths within 30 ps
+of the mean at ASAP7). The insertion bound was first derived from the
+400 ps output budget with an assumed 128.8 ps for a register's delay; the
+measurement below (Tree bounds measured) replaced that reasoning.
+
+Tree bounds measured
+~~~~~~~~~~~~~~~~~~~~
+
+We measured the delay behind the port registers on the routed layouts at
+SS in the func mode, with sign-off's parasitics (``flow/port_allowance.tcl``,
+``make port-allowance``). For outputs the allowance is the worst data
+register's clock-to-output plus its logic and wire to the pin plus the
+25 ps setup uncertainty; for inputs it is the logic from the pin plus the
+register's setup and the uncertainty.
+
+=================================== =============== =============== ===============
+                                    1.0 (r17)       1.2 (r17)       1.3 (r20)
+=================================== =============== =============== ===============
+period                              888.8 ps        800 ps          888.8 ps
+worst output register               ``trigger_q[8]`` ``seg_valid``  ``trigger_q[5]``
+clock-to-output                     83.0 ps         102.4 ps        102.7 ps
+logic and wire to the pin           199.3 ps        134.3 ps        172.7 ps
+output allowance                    307.4 ps        261.7 ps        300.4 ps
+worst input (``seg_ready`` to       376 + 24 ps     298 + 22 ps     389 + 17 ps
+the gather's credit), logic + setup
+=================================== =============== =============== ===============
+
+The allowance is more than twice the 128.8 ps that was assumed: the
+trigger and valid registers of the output sit up to 145 um from their
+pins, and the outputs carry the reset gates. Had the insertion bound been
+the period less the output budget and this allowance, it would read
+181.4 ps for 1.0, 138.3 ps for 1.2 and 188.4 ps for 1.3, and every tree
+built (336 to 356, 245 to 269 and 316 to 341 ps at SS) would miss it by
+130 to 175 ps. That rule assumes a chip whose tree delivers the clock to
+the block's pin without balancing it.
+
+The block's contract is the other one. The interface budgets count from
+the mean clock arrival at the block's registers, which is how sign-off
+times them, and the chip balances its neighbours against the latencies in
+the timing views (integration notes, Clocks). With that reference the
+output budget bounds a port register's arrival against the mean, not the
+insertion: a register may come no more than the period less 400 ps and its
+allowance after the mean (181.4, 138.3 and 188.4 ps), and an input
+register no more than the period less 360 ps and its allowance before it
+(about 100, 92 and 93 ps). Both windows are wider than the 40 ps skew
+bound, so the skew bound is the binding one and stays. The insertion
+bounds stay 360 ps for 888.8 ps (1.0, 1.1 and 1.3) and 270 ps for 1.2, as
+the latency range that the chip's tree is planned to balance, and are no
+longer read as a timing budget. A chip that cannot balance must take the
+measured allowance instead, and none of the released blocks fits that.
 
 Scan
 ----
@@ -302,8 +349,10 @@ period or 30 ps of the mean arrival, which at 0.8 ns is 40 ps, so the skew
 bound of 40 ps stays. The insertion delay may take no more than the
 period less the 400 ps output budget and the same 128.8 ps for a register
 that 1.0's bound left: 800 - 400 - 128.8 = 271.2 ps, rounded down to 270
-ps (1.0: 360 ps). 1.0's tree reached 356 ps at SS, so the grade needed a
-tree 86 ps faster. Three changes were needed, each judged at the routed
+ps (1.0: 360 ps). The measurement in Tree bounds measured later showed that
+the register's delay is about twice that, and the bound stands as the
+latency the chip balances, not as a budget. 1.0's tree reached 356 ps at
+SS, so the grade needed a tree 86 ps faster. Three changes were needed, each judged at the routed
 own check (r16):
 
 =========================================== ================= =========
@@ -324,6 +373,94 @@ gates (a grade setting that swaps each gate for the SLVT cell of its
 size ahead of the tree) brought them under it. At FF the tree reads 169
 to 186 ps. The margin on the insertion bound is 0.9 ps at SS, thinner than
 1.0's 4 ps.
+
+Release 1.3: the four-bank derivative
+-------------------------------------
+
+The derivative holds the node states and accumulators in four banks of
+the 128 x 64 register file (8.36 x 33.6 um) instead of eight of 64 x 64,
+with the function of release 1.1. It is built by ``make bank4`` from the
+copy with the patches of ``eco/`` and ``bank4/``, with the flow of 1.0 and
+the settings in ``flow/bank4.tcl``, in an outline of its own. LVT alone,
+as in 1.0: no path asked for SLVT.
+
+Outline
+~~~~~~~
+
+Derived once from the frozen netlist of r18, with the rule of 1.0:
+
+.. code-block:: text
+
+    cells   9,076 um2      (frozen netlist, 56,390 logic cells)
+    macros  5,304 um2      (8 x 8.36 x 33.6, 4 x 8.93 x 42.0, 33.25 x 46.8)
+    core    (9,076 + 5,304) / 0.52 = 27,654 um2
+    aspect  2.0, long edge south
+    core    235.17 x 117.72 um, on the site and row grid
+    die     239.49 x 122.04 um = 29,227 um2 (1.0: 37,438 um2, -21.9%)
+
+The floorplan's stop outside 50% to 54% applies; the netlist fills 51.9%.
+The south edge keeps its 204 pins in the order of ``flow/pin_order.txt``,
+and the shorter band leaves them 0.500 um apart within a group (1.0:
+0.656 um). Clocks, resets and scan stay on the west edge.
+
+Slices and macros
+~~~~~~~~~~~~~~~~~
+
+A slice is the pair of 1.0 (node bank MY, pins east; accumulator bank R0,
+pins west; 16 um channel), now about 37 x 39 um with halos. Four slices
+form the U:
+
+- Slice 0 stands on the west arm and slice 3 on the east arm, each raised
+  onto the south band (one macro step above the band's halo), so that the
+  arms do not overlap the weight macro and the edge banks.
+- Slices 1 and 2 sit along the north edge between the arms, with three
+  equal gaps.
+- The gather, scatter crossbar and MAC array fill the inside of the U,
+  which the first placement held at 54.8% (r19). The south band keeps 1.0's
+  order and height; its logic reads 54.8% too, not the 63% that the plan
+  feared (DR-14).
+
+The 128 x 64's supply stripes on M4 begin 48 nm inside its pin edge. A
+bank whose pin edge an M5 track crossed 8 to 12 nm inside drew 430 and 540
+router faults (r19), so each bank is moved east by up to seven sites until
+an M5 track lies on its pin edge or at most 12 nm outside it
+(``pin_edge_track``). The banks moved by 0 to 0.22 um. 1.0's floorplan
+has the setting empty and rebuilds byte for byte.
+
+Power grid
+~~~~~~~~~~
+
+A slice carries 6 mW of macros (3.0 mW a 128 x 64, the specification's
+estimate) on about 1,400 um2, about 4.3 W/mm2 against 2.5 W/mm2 in 1.0
+(DR-15). We kept 1.0's grid and judged it by sign-off's static drop: 0.61%
+on VDD and 0.64% on VSS (r20), against 0.86% and 0.89% for 1.0. The worst
+points lie on the macros, slice 0's node bank for VDD and slice 2's
+accumulator bank for VSS, as the density predicts, but the smaller die
+brings every point closer to the M9 pins. Halving the strap pitches
+cost 1.0 a 3.44% drop (r04), so the pitches stay.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are those of 1.0 (LVT buffers, wires estimated on M5). The bounds
+come from Tree bounds measured above: the port registers of the routed
+derivative may lie 188.4 ps after or 93 ps before the mean arrival, so the
+40 ps skew bound binds, and the insertion bound stays 360 ps at 888.8 ps.
+The own check runs at SS, TT and FF (1.0: SS and FF). clk_core reads 315.6
+to 341.1 ps at SS, 234.0 to 258.3 ps at TT and 187.6 to 211.8 ps at FF,
+with 24 to 26 ps of skew; clk_fabric 127 to 130 ps at SS (r19, r20).
+
+What changed against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Bank master and count are settings (``bank_master``, ``bank_count``);
+  the layout check and the clock check take them and the macro list.
+- The floorplan places four slices as above, and moves bank pin edges
+  onto M5 tracks.
+- The constraints derate every register file (``fakeregfile_*``) as a
+  macro with a typical view only; they named the 64 x 64 alone.
+- Nothing else: the grid, the trees, the margins, scan (eight chains),
+  spares (one group a region) and the routing settings are 1.0's.
 
 Margins
 -------

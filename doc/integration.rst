@@ -131,6 +131,57 @@ What the chip sees differently:
 - Spares. The grade has its own 689 spare cells in the same 53 regions,
   all free, listed in its ``spares.txt``; 1.1's used spares do not apply.
 
+``make g1250-views`` builds the whole 1.2 package (GDS, LEF, netlists,
+SPEF, func and shift SDC at 0.8 ns, pin order, spare list and the four
+Liberty views) into ``build/g1250/views/`` with the same view script and
+checks; ``make g1250-update-views`` copies the LEF and Liberty views to
+``views/g1250/``, and the grade's sign-off holds them equal to the built
+ones. The table of views for every release is in the next section.
+
+Release 1.3: the four-bank derivative
+-------------------------------------
+
+Release 1.3 holds the node states and accumulators in four banks of the
+128 x 64 register file instead of eight of 64 x 64, with the function and
+interface of release 1.1 (interface specification, section Release 1.3).
+It is a new implementation in an outline of its own, 22% smaller, with
+the pins in the same order along the same edges (runs/r19, r21). A chip
+that places it must take its LEF; nothing else at its level changes.
+
+What the chip sees differently:
+
+- Outline. The die is 239.49 x 122.04 um (29,227 um2, 1.0: 271.35 x
+  137.97 um, 37,438 um2). The 204 south pins keep the groups and the order
+  of ``pin_order.txt`` at 0.500 um within a group (1.0: 0.656 um), and
+  the 21 west pins keep theirs. Every pin moves, so the chip's routes to
+  the block are new.
+- Macros. 13 instead of 21: four node and four accumulator banks of
+  ``fakeregfile_128x64``, the four edge banks and the weight memory.
+- Clock insertion, from the timing views at zero input transition:
+
+  =========== ============== ============== ============== ==============
+  clock       SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
+  =========== ============== ============== ============== ==============
+  clk_core    236.9          299.9          150.9          191.3
+  clk_fabric  90.7           99.0           56.8           62.6
+  =========== ============== ============== ============== ==============
+
+- Cycles. An event takes up to 280 cycles more (13,740 on the workload
+  against 13,460), within the same 15,000, so ``hit_ready`` may stay low a
+  little longer and trailers come a little further apart.
+- Power. On the workload at TT the block takes 133.0 mW against 187.6 mW
+  for 1.1, of which 101.4 mW (150.8 mW) is macro power and 1.8 mW
+  (2.8 mW) leakage. The kit's timing views give a 128 x 64 access the
+  energy and leakage of a 64 x 64 one, so the macro figure falls with the
+  macro count; the specification claims no such saving, and the drop
+  analysis takes 3.0 mW for each 128 x 64. Estimates (r21).
+- Static drop. 0.61% on VDD and 0.64% on VSS (4.5 mV), against 0.86% and
+  0.89% for 1.1, under the same conditions as below; the worst points lie
+  on the banks of slices 0 and 2.
+- Hold. The block's own worst hold slack is +6.7 ps at FF and +24.6 ps at
+  SS (1.1: +7.9 and +19.3 ps).
+- Spares. 559 spare cells, one group in each of 43 regions, all free.
+
 Which views belong to which release:
 
 =========== =========================== ================================= =========
@@ -139,14 +190,13 @@ release     LEF                         Liberty                           databa
 1.0         ``views/nashik_gnn.lef``    ``views/nashik_gnn_*.lib``        r12
 1.1         ``views/eco1/``             ``views/eco1/``                   r14
 1.2         ``views/g1250/``            ``views/g1250/``                  r17 (= r16)
+1.3         ``views/bank4/``            ``views/bank4/``                  r21
 =========== =========================== ================================= =========
 
-``make g1250-views`` builds the whole 1.2 package (GDS, LEF, netlists,
-SPEF, func and shift SDC at 0.8 ns, pin order, spare list and the four
-Liberty views) into ``build/g1250/views/`` with the same view script and
-checks; ``make g1250-update-views`` copies the LEF and Liberty views to
-``views/g1250/``, and the grade's sign-off holds them equal to the built
-ones.
+``make bank4-views`` builds the whole 1.3 package into
+``build/bank4/views/``, and ``make bank4-update-views`` copies its LEF and
+Liberty views to ``views/bank4/``, which the derivative's sign-off holds
+equal to the built ones.
 
 Outline and pins
 ----------------

@@ -14,7 +14,7 @@ Ports
 =================== ===== ===== =========== ==========================================
 port                dir   width clock       meaning
 =================== ===== ===== =========== ==========================================
-clk_core            in    1                 core clock, 1.125 GHz
+clk_core            in    1                 core clock, 1.125 GHz (1.25 GHz in release 1.2)
 clk_fabric          in    1                 fabric clock, 500 MHz
 rst_core_n          in    1     async       core reset, active low
 rst_fabric_n        in    1     async       fabric reset, active low
@@ -215,3 +215,18 @@ After a core reset the engine is stopped (RUN low), every event is dropped
 without a trailer, and ingest waits for the next header once RUN is set.
 After a fabric reset the bus sees ``ahb_hreadyout`` low until the slave's
 synchroniser releases, two fabric edges after the pin rises.
+
+Release 1.3
+-----------
+
+Release 1.3 holds the node states and the accumulators in four banks
+instead of eight (Nashik-GNN specification, section "Release 1.3: four
+node and four accumulator banks") and keeps this interface as it stands:
+the ports, the register map, the word formats, the port budgets and the
+reset behaviour, with THRESHOLD resetting to 0x7F as in release 1.1. No
+item above depends on the bank count. Only the cycles that an event takes
+differ, within the same limit of 15,000. A chip sees that in two places:
+after ``hit_last``, ``hit_ready`` can stay low longer, because the fourth
+edge pass that frees the banks starts later, and trailers come further
+apart. The AHB-Lite response time and the minimum reset length do not
+change.

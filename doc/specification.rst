@@ -549,3 +549,118 @@ RTL freeze
 The RTL is frozen at the commit that declares it in the README. After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test.
+
+Release 1.3: four node and four accumulator banks
+-------------------------------------------------
+
+Release 1.3 is a derivative of release 1.1 (THRESHOLD resets to 0x7F) that
+holds the node states and the accumulators in four banks of 128 x 64
+instead of eight of 64 x 64. The function, the arithmetic, the edge order,
+the word formats, clocks, resets, modes and scan are those of release 1.1.
+The interface does not change, and only the cycle counts of an event
+differ, within the same limit of 15,000 cycles. This section gives what
+differs. Where the text above names eight banks, it describes releases 1.0
+to 1.2.
+
+The frozen 1.0 sources are not edited. The derivative is their copy with
+the patches of ``eco/`` and then those of ``bank4/`` (``rtl.patch``,
+``tb.patch``, ``design.patch``), made by ``make bank4-source``. In the
+patched RTL the top level, the gather, the sorter and the edge builder name
+the count as the local parameter ``NODE_BANKS = 4``. The bank field
+``rank[1:0]`` and the address field ``rank[8:2]`` are written into the
+patch as well, so the count is set by the patch and not by a parameter
+override. Releases 1.0 to 1.2 have no such parameter and keep eight banks.
+
+Memories and mapping
+~~~~~~~~~~~~~~~~~~~~
+
+============================= ============================ ============================
+item                          releases 1.0 to 1.2          release 1.3
+============================= ============================ ============================
+node banks                    8 x fakeregfile_64x64        4 x fakeregfile_128x64
+accumulator banks             8 x fakeregfile_64x64        4 x fakeregfile_128x64
+edge banks, weight memory     4 x fakeram7_256x34,         the same
+                              1 x fakeram7_64x256
+macros                        21                           13
+node n, its accumulator word  bank n mod 8, address n/8    bank n mod 4, address n/4
+kept hit k (accumulator bank) bank k mod 8, address k/8    bank k mod 4, address k/4
+scatter lanes                 8 of 64 nodes, queue of 32   4 of 128 nodes, queue of 32
+============================= ============================ ============================
+
+The 128 x 64 banks sit behind the wrapper ``gnn_rf_128x64``. The macro has
+the pins and timing views of the 64 x 64 with a 7-bit address, and the
+wrapper keeps the read rules of ``gnn_rf_64x64`` (data in the next cycle,
+the old word on a read of the address written at the same edge). In the
+unit boundaries every bank vector has four lanes and every bank address
+seven bits: ``acc_wr_bank[1:0]`` and ``acc_wr_addr[6:0]`` of ingest, and
+enables ``[3:0]``, addresses ``[27:0]`` and data ``[255:0]`` on the bank
+ports of the sorter and the edge builder.
+
+Steps
+~~~~~
+
+- Ingest writes one raw-hit word a cycle as before, so four banks are
+  enough, and it stays hidden under the fourth edge pass.
+- Sort reads hits 2p and 2p+1 from accumulator banks 2(p mod 2) and
+  2(p mod 2)+1 at address p/2, so the two still lie in different banks.
+  Two ranks that share a node bank take two cycles, which with spread
+  ranks happens to about one pair in four instead of one in eight. The
+  workload's sort grows by about 35 cycles, and the worst case stays 512
+  cycles.
+- Edge build fills its 64-hit candidate buffer four hits a cycle, one from
+  each node bank, so a full window takes 16 fill cycles instead of 8.
+  Sources are read ahead in groups of four, one read a group. Comparison
+  (four sources against 16 candidates a cycle) and the edge order do not
+  change. A window is filled before it is compared, so it costs its fill
+  cycles plus one cycle for each group of four sources and chunk of 16
+  candidates.
+- Gather keeps five cycles from read issue to the MAC operand register for
+  each of the four node banks. An edge whose ends share a node bank needs
+  two reads of it. The source is read early, in a cycle where the edge
+  cannot issue or in the issue cycle of the edge ahead when that edge does
+  not read the bank, and is held until its item. The array's two cycles an
+  item absorb that read.
+- Scatter lane b sits at accumulator bank b and takes the messages of ranks
+  with ``rank[1:0]`` = b. Spread ranks load a lane with one message every
+  four cycles. The worst case, every edge in one node bank, is one message
+  a cycle as in releases 1.0 to 1.2, so the 32 credits still cover the
+  18-cycle round trip. The accumulate and its bypass do not change.
+- Node pass reads node n and its accumulator word from bank n mod 4 at
+  address n/4, one node every two cycles, and writes both back there.
+
+Throughput
+~~~~~~~~~~
+
+The passes, drains and weight loads take the cycles of the Throughput
+table. The worst cases of the sort and the edge build are:
+
+===================================== ============ ============
+step                                  1.0 to 1.2   1.3
+===================================== ============ ============
+sort, every pair in one node bank     512          512
+edge build, 256 against 256 in one    1,056        1,088
+bin pair (4 windows, 1,024 compare)
+edge build, three-bin frame           1,120        1,216
+(12 windows, 1,024 compare)
+===================================== ============ ============
+
+The three-bin frame has 256 sources in bins b-1, b and b+1 of one
+superlayer and 256 candidates in bin b of the next, so each source bin
+takes the candidate bin in four windows. A sum of the steps leaves out the
+scatter stalls of an event whose edges all join one node bank (design
+review, DR-11), so the worst case is taken from measurement. The worst
+frame we know is the three-bin frame with every sort pair and every edge
+in one node bank. Its bench run takes 14,781 cycles from frame accept to
+trailer, 219 under the limit. The other measured figures, against release
+1.1, are in the Nashik-GNN verification (section "Release 1.3 bench").
+
+Floorplan and size
+~~~~~~~~~~~~~~~~~~
+
+A slice pairs node bank b with accumulator bank b and its lane. The four
+slices form a U open to the south around the gather, the scatter crossbar
+and the MAC array, and the south band keeps the order of release 1.0. The
+outline is derived from the frozen netlist at 52% starting utilization in
+the Nashik-GNN implementation notes. The planned size is 60,000 logic
+cells, and the first synthesis gave 56,390 logic cells, 15,662 flops and
+1,228 clock gates (r18), with which the derivative's RTL is frozen.

@@ -120,6 +120,76 @@ obstruction layers that differ. Its own test,
 ``tests/layout/lef_compare.sh`` (in CI), sees it fail on a copy with one
 pin shape moved by 64 nm and on a copy one row taller.
 
+Release 1.3 bench
+-----------------
+
+Release 1.3 holds the node states and the accumulators in four banks
+(specification, section "Release 1.3: four node and four accumulator
+banks"). Its bench is the 1.1 bench with ``bank4/tb.patch`` applied after
+``eco/tb.patch``, in the copy under ``build/bank4/source``. No run is
+dropped or weakened, and the sign-off bench keeps twelve runs.
+
+============ ================================================================
+part         change
+============ ================================================================
+dense        the lane-pair event runs from node bank 2 to node bank 3 and
+             the one-lane event within node bank 2, on every other node of
+             those banks, so each keeps its 1,024 edges and every sort pair
+             in one bank
+three_bin    new, in the entry ``+test=dense,three_bin``: the frame of
+             DR-11, with 84, 88 and 84 sources in phi bins 7, 8 and 9 of
+             superlayer 0 and 256 candidates in bin 8 of superlayer 1,
+             source m sent just before candidate m, 1,024 edges within node
+             bank 2; prints ``FIGURE three_bin_cycles``, at most 15,000
+plan model   a frame's ranks, banks, windows and passing pairs, from the
+             specification's rules and the registers as last written
+macro model  ``tb/macros/fakeregfile_128x64.sv``, from the LEF's pin names
+============ ================================================================
+
+Each mapped or new frame is checked against its intent before it is sent.
+The run fails unless the plan gives 1,024 edges, edges only between the
+intended banks and every sort pair in one node bank, and for the three-bin
+frame also 3 source bins and 12 windows. After the event the stored edge
+count in LAST_COUNTS must equal the plan's.
+
+The gather bench of the copy (``make bank4-gather``) runs the gather on
+four node and four accumulator banks of 128 x 64 with 96 edges. Edges take
+every pair of banks in turn, and edges 6 and 7 of every eight join one
+bank, so the early source read occurs for the head and for the edge behind
+it. For each bank the check requires a single latency of 5 over all reads
+and at least one read for an edge within the bank, and every operand byte
+must equal the item's. All four banks show 5 cycles at MACS 32, 36 and 40.
+The check was seen to fail on a gather copy with an extra register on
+bank 2, on a wrong expected latency and on an edge table without
+same-bank edges.
+
+``rtl.patch`` also updates the ingest, sorter and edge-builder benches of
+``tests/units`` for four banks of 128 words. The sorter's bound for 512
+spread hits rises from 330 to 350 cycles, and the edge builder gets a case
+of three source bins against one, bounded at 1,400 cycles. They pass under
+``make bank4-units``, which also runs the control bench, and a flipped
+expected value fails each of the three.
+
+Coverage of the patched RTL is 99.09% of lines and 98.87% of branches, and
+29 of 30 and 19 of 20 mutants are killed, the survivors being those of 1.0
+and 1.1 (r18). The 1.1 column below is the same bench on the 1.1 RTL
+(``make bank4-bench-on-1.1``, seed 1), so both columns run the same frames.
+
+====================================== ========== ========== ==========
+run                                    1.1        1.3        change
+====================================== ========== ========== ==========
+workload, ``event_cycles``             13,460     13,740     +280
+dense bin pair, ``dense_cycles``       14,391     14,453     +62
+lane-pair event                        14,608     14,640     +32
+one-lane event                         14,613     14,646     +33
+three-bin frame, ``three_bin_cycles``  14,685     14,781     +96
+====================================== ========== ========== ==========
+
+Most of the workload's growth is in the edge build, where each source bin
+now waits 16 cycles for every window. These are RTL results. The gate-level
+runs and the own checks of the derivative's layout come with its sign-off
+run.
+
 Unit and block tests
 --------------------
 
@@ -177,3 +247,20 @@ What is not covered
   mutant. A third, which raised ``seg_last`` while ``seg_valid`` was low,
   survived until the interface specification ruled that out and every
   run checked it (29 of 30 and 19 of 20 since).
+
+Release 1.3 adds these:
+
+- The three-bin frame splits its 256 sources 84, 88 and 84, which fill
+  whole groups of four and give 1,024 compare cycles. A split of 85, 85 and
+  86 leaves a part group in each bin and costs 32 more cycles. No run
+  covers it.
+- The three-bin figure runs from frame accept to trailer on an idle
+  engine. No run measures that frame behind another event.
+- The gather check names the read behind an operand by its bank and the
+  low four bits of its address only. A word from another address with the
+  same low bits still fails the data check, which compares every byte of
+  the item, but its latency may be credited to the wrong read.
+- The plan model is written in the bench from the specification, not taken
+  from the reference model, and only its edge count is checked against the
+  design. An error in its banks or windows that leaves the count right
+  would go unseen.
