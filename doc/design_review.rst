@@ -190,8 +190,9 @@ the rows above still hold for it, with four banks where they name eight.
      - serious
      - The worst case is stated from the measured 1.1 runs plus the
        derivative's deltas, about 14,750 cycles.
-     - bench run of the three-bin, one-bank, interleaved frame on the
-       derivative, with its cycle count printed beside the workload's
+     - bench run ``dense,three_bin`` on the derivative (``FIGURE
+       three_bin_cycles`` beside ``event_cycles``): 14,781 cycles (r18,
+       r21)
    * - DR-12
      - Base of the derivative. The plan cited 1.0 for the one-lane case
        and did not say that the derivative carries the 1.1 patch
@@ -201,8 +202,8 @@ the rows above still hold for it, with four banks where they name eight.
        four-bank change, and 1.1's figures are the comparison throughout.
        Releases 1.0, 1.1 and 1.2 rebuild byte for byte.
      - bench run ``core_reset,threshold_reset`` on the derivative's RTL
-       and sign-off's gate-level runs of its netlist; the release run's
-       byte-for-byte comparison of the three released levels
+       and sign-off's gate-level runs of its netlist (r21); the release
+       run's byte-for-byte comparison of the three released levels (r22)
    * - DR-13
      - Requirements. They list eight and eight 64 x 64 banks and 21
        macros, and the gather-latency criterion names eight node banks,
@@ -213,7 +214,7 @@ the rows above still hold for it, with four banks where they name eight.
        banks. Every other target and exit criterion stands.
      - gather-latency check on each of the four node banks; sign-off
        against limits equal to the block's but for size, macro power and
-       outline
+       outline (r21)
    * - DR-14
      - South band. The core narrows by about 24 um while the band keeps
        the weight macro, the edge banks and the west channel, so its logic
@@ -223,7 +224,7 @@ the rows above still hold for it, with four banks where they name eight.
      - The MAC array stays inside the U, and the edge builder's compare
        array is planned at the band's north side next to the U.
      - first placement record with the density of each region and the
-       worst paths of the edge builder and the ports
+       worst paths of the edge builder and the ports (r19)
    * - DR-15
      - Macro power density. A slice carries 6 mW of macros on about
        1,400 um2 (4.3 W/mm2, about 5.3 W/mm2 with its lane) against about
@@ -232,4 +233,4 @@ the rows above still hold for it, with four banks where they name eight.
      - The density is stated in the plan, and the M5 straps over the
        macros are sized from it.
      - sign-off's static drop on the derivative's layout, at most 3% on
-       each rail, with the worst point's place in the record
+       each rail, with the worst point's place in the record (r20)

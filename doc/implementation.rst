@@ -458,7 +458,10 @@ What changed against 1.0
 - The floorplan places four slices as above, and moves bank pin edges
   onto M5 tracks.
 - The constraints derate every register file (``fakeregfile_*``) as a
-  macro with a typical view only; they named the 64 x 64 alone.
+  macro with a typical view only; they named the 64 x 64 alone. No
+  exception or crossing of the constraints or of the sign-off
+  configuration names a bank or a lane, so they serve the derivative as
+  written.
 - Nothing else: the grid, the trees, the margins, scan (eight chains),
   spares (one group a region) and the routing settings are 1.0's.
 

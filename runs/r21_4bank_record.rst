@@ -41,3 +41,39 @@ count), exceptions and wire length (524,870 um).
 Beside the run, ``bash .ci/run`` on a clean clone of 4e3dafe with no HOME
 passed all eleven steps, the derivative's bench (37 s) and mutants
 (477 s) among them, in 26.5 minutes; the record run took cores from it.
+
+At the end
+----------
+
+The worst path of each group on the final layout, with the router's
+extraction (``make bank4-path-groups STAGE=8_eco``, func at SS; the
+first placement's figures from r19), and the ports per mode and corner
+against 1.1 (r16's table of 1.1):
+
+================ ============== ============== ==========================================
+group            first placement final          worst endpoint at the end
+================ ============== ============== ==========================================
+MAC array        +13.1 ps       +41.9 ps       ``u_mac_array.sum_a_q[3][0][16]``
+requantization   +51.2 ps       +55.0 ps       ``u_requant.biased_q[0][21]``
+accumulate loop  +59.0 ps       +69.6 ps       acc bank 3 ``wdata_in[37]``
+gather           +35.2 ps       +46.1 ps       ``u_gather.out_credit_q[4]``
+scatter          +132.1 ps      +160.4 ps      lane 0 ``forward_data_q[46]``
+edge builder     +8.1 ps        +33.5 ps       ``u_edge_builder.u_compactor.form_source[2][6]``
+input ports      +47.8 ps       +46.1 ps       ``u_gather.out_credit_q[4]``
+output ports     +83.0 ps       +156.2 ps      ``seg_trigger[5]``
+================ ============== ============== ==========================================
+
+=========== ================= ================= ================= =================
+scene       input setup       input hold        output setup      output hold
+=========== ================= ================= ================= =================
+func SS     +46.1 (1.1 +49.8) +34.1 (+29.2)     +156.2 (+90.6)    +59.2 (+54.9)
+func FF     +253.3 (+263.7)   +10.5 (+10.8)     +302.8 (+246.0)   +24.7 (+19.3)
+shift SS    +965.2 (+974.3)   +35.4 (+29.5)     +7,667 (+7,590)   +59.6 (+49.9)
+shift FF    +922.4 (+929.4)   +11.6 (+11.1)     +7,815 (+7,748)   +24.0 (+18.6)
+=========== ================= ================= ================= =================
+
+The tightest group at the end is the edge builder's compare path, the
+one that the synthesis estimate and the first placement named; it closed
+with the tree and routing repair, and sign-off reads it +39.3 ps. The
+output ports read 65.6 ps more setup slack than 1.1's at SS; why was not
+traced.
