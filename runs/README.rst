@@ -29,6 +29,7 @@ r18   1.3 synthesis    -21.7 (e)  n/a       n/a       n/a      n/a   9,076      
 r19   1.3 route        +33.5 (f)  0         +7.5 (f)  0        0     10,688 (p)   bank pin edges on M5 tracks: 1,122 to 0
 r20   1.3 sign-off     +39.3 (w)  0         +6.7      0        0     11,848 (c)   29 pass; frozen start unreadable, dropped
 r21   1.3 sign-off     +39.3 (w)  0         +6.7      0        0     11,848 (c)   1.3 SIGNOFF PASS; its record
+r22   release run      +34.2 (w)  0         +6.7      0        0     11,848 (c)   release 1.3: all four configurations pass
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
