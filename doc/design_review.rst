@@ -234,3 +234,64 @@ the rows above still hold for it, with four banks where they name eight.
        macros are sized from it.
      - sign-off's static drop on the derivative's layout, at most 3% on
        each rail, with the worst point's place in the record (r20)
+
+Release 1.4: power recovery
+---------------------------
+
+The plan to gate every macro clock of the 1.1 block was reviewed in the
+same way. The reviewer recomputed the clock-pin energy from the macros'
+views, the duty of each macro from the RTL's schedule, the enable paths and
+the accumulate loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - Gate drive. A macro clock pin loads 25 fF, about 27 fF with its
+       wire. An ICGx1 gives about 200 ps of slew at TT and 314 ps at SS
+       into it, against sign-off's 60 ps at a clock pin, and the tree
+       builder leaves a net with one sink as it is.
+     - serious
+     - The gate wrapper takes its drive strength as a parameter, and every
+       macro gate is an ICGx8DC placed beside its pin. The macro lead is
+       planned with the gate's delay.
+     - sign-off's clock slew check, and the own clock check of the slew at
+       every gated macro pin at SS, TT and FF (r26)
+   * - DR-17
+     - Read and clear on one edge. The node pass clears an accumulator word
+       with the read's own enable and address, so bank 5 address 1 is read
+       and written with zero on one edge for node 13 in iteration 1. With
+       rclk and wclk on two gates at different taps, a write clock 1 ps
+       early returns zero, and STA has no rclk-to-wclk arc to catch it.
+     - serious
+     - Each accumulator bank keeps one gated net for both pins, enabled by
+       either port. A node bank gets two gates only because the bench
+       assertion finds no read and write of one address on one edge.
+     - bench assertion on every register file in every run, RTL and
+       netlists; the workload's scores against the model on the final
+       netlist (r26)
+   * - DR-18
+     - Test enable. A macro gate with its test enable tied low breaks the
+       rule that every clock gate's test enable is scan_en, and the layout
+       check's scan rule fails.
+     - serious
+     - The macro gates take scan_en like every other gate, so the macros
+       are clocked in shift as in 1.1 and func power does not change.
+     - layout check's scan rule on the first placement and the final
+       layout; scan shift through every chain (r25, r26)
+   * - DR-19
+     - Duty and estimate. The weight macro is read only for three rows at
+       each pass start (24 reads an event), not on most cycles, and the
+       node banks read on about 13%. The estimate is about 89 mW with the
+       accumulator banks' shared gate.
+     - minor
+     - Duties and estimate corrected. The goal stays at most 110 mW.
+     - measured duty of every macro port on the workload (r23) and the
+       power report's macro part against the estimate at the first full
+       pass (r26)

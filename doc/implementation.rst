@@ -113,7 +113,10 @@ At twice these pitches sign-off read 3.44% on VDD, worst in the slice
 channels of the north row where the macros cut the M5 and M6 straps
 (r04). At these pitches it read 0.86% on VDD and 0.89% on VSS on the
 current layout (r09), with 187.3 mW of workload power at TT, of which
-150.8 mW is the macros' stated power.
+150.8 mW is booked to the macros. Only 36.0 mW of that is their stated
+power. The kit's views charge 1.345 pJ on every edge of a macro clock pin,
+enabled or not, which comes to 112.0 mW, and the macros' views leak
+2.7 mW (r23, on release 1.1). The clock-pin part rests on the kit's views.
 
 Clocks
 ------

@@ -111,8 +111,10 @@ What the chip sees differently:
 - Liberty. The four timing views are new and must be taken from
   ``views/g1250/``; those of 1.0 and 1.1 do not describe this layout.
 - Power. On the workload at TT the block takes 206.1 mW against 187.6 mW
-  for 1.1, of which 167.4 mW (150.8 mW) is the macros' stated power,
-  scaled with the clock for 1.2, and 3.0 mW (2.8 mW) leakage. The workload
+  for 1.1, of which 167.4 mW (150.8 mW) is booked to the macros: 40.1 mW
+  (36.0 mW) of stated power, scaled with the clock for 1.2, and 124.4 mW
+  (112.0 mW) that the kit's views charge on every edge of the macros'
+  clock pins, enabled or not (r23). Leakage is 3.0 mW (2.8 mW). The workload
   event then takes 47.4 us instead of 52.3 us for about the same energy
   (9.78 uJ against 9.81 uJ). These are estimates (r16).
 - Leakage. 11,491 of the block's 81,202 cells (14.2%) are SLVT,
@@ -170,10 +172,11 @@ What the chip sees differently:
   against 13,460), within the same 15,000, so ``hit_ready`` may stay low a
   little longer and trailers come a little further apart.
 - Power. On the workload at TT the block takes 133.0 mW against 187.6 mW
-  for 1.1, of which 101.4 mW (150.8 mW) is macro power and 1.8 mW
-  (2.8 mW) leakage. The kit's timing views give a 128 x 64 access the
-  energy and leakage of a 64 x 64 one, so the macro figure falls with the
-  macro count; the specification claims no such saving, and the drop
+  for 1.1, of which 101.4 mW (150.8 mW) is booked to the macros and 1.8 mW
+  (2.8 mW) is leakage. Most of the macro figure is the energy that the
+  kit's views charge on every edge of a macro clock pin, enabled or not,
+  the same for a 128 x 64 as for a 64 x 64, so it falls with the macro
+  count (r23); the specification claims no such saving, and the drop
   analysis takes 3.0 mW for each 128 x 64. Estimates (r21).
 - Static drop. 0.61% on VDD and 0.64% on VSS (4.5 mV), against 0.86% and
   0.89% for 1.1, under the same conditions as below; the worst points lie

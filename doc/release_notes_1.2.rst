@@ -87,8 +87,11 @@ Those of release 1.0 stand (release notes 1.0, Known weaknesses), and:
   own bound of 270 ps: 0.9 ps of margin (1.0: 4 ps against 360 ps). The
   bound keeps 1.0's allowance of 128.8 ps for a register, which is not
   measured here.
-- Power, drop and the macros' paths remain estimates; the grade's macro
-  power is the specification's stated figures scaled with the clock.
+- Power, drop and the macros' paths remain estimates. Of the grade's
+  167.4 mW of macro power, 40.1 mW is the specification's stated figures
+  scaled with the clock and 124.4 mW the energy that the kit's views
+  charge on every edge of a macro clock pin (r23, which corrects the
+  earlier wording).
 - DRC ran on 79 of the die's 392 windows; the router's own check of the
   whole die found no violation.
 - The rtl check rests 723 of 67,181 compare points on random runs.

@@ -100,9 +100,10 @@ Those of release 1.0 stand (release notes 1.0, Known weaknesses), and:
 - Hold at FF is +6.7 ps, 1.2 ps less than 1.1's; the chip may take that
   much of the block's hold before it repairs inside it.
 - The power figure's macro part falls with the macro count because the
-  kit's views give a 128 x 64 access the energy of a 64 x 64 one; the
-  specification claims no SRAM power saving, and the drop analysis takes
-  the stated 3.0 mW a macro.
+  kit's views charge every edge of a macro clock pin the same energy,
+  enabled or not and whatever the macro's size (r23, which corrects the
+  earlier wording); the specification claims no SRAM power saving, and the
+  drop analysis takes the stated 3.0 mW a macro.
 - The three-bin frame splits its sources 84/88/84; an 85/85/86 split
   would cost about 32 cycles more and is not run.
 - The derivative's sign-off configuration freezes nothing against 1.0:
