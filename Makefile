@@ -49,6 +49,7 @@ FORCE:
 include eco/eco1.mk
 include flow/grade_1250.mk
 include bank4/bank4.mk
+include lp/lp.mk
 
 PLACED_DEF ?= $(RESULTS)/place.def
 PLACED_NETLIST ?= $(RESULTS)/place.v
@@ -140,27 +141,31 @@ own-checks: $(FINAL_FILES)
 	done; exit $$status
 
 # Release 1.0 is built from the frozen sources, release 1.1 by its ECO on the routed 1.0 database,
-# release 1.2, the 1.25 GHz grade, anew from the 1.1 sources, and release 1.3, the four-bank derivative,
-# anew from the 1.1 sources with its own patches. The four configurations are then judged one after the
-# other, since two runs side by side overran the memory, and the own checks of the four layouts follow.
+# release 1.2, the 1.25 GHz grade, anew from the 1.1 sources, release 1.3, the four-bank derivative,
+# and release 1.4, the power recovery, anew from the 1.1 sources with their own patches. The five
+# configurations are then judged one after the other, since two runs side by side overran the memory,
+# and the own checks of the five layouts follow.
 signoff: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES) $(ECO1_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory g1250
 	$(MAKE) --no-print-directory bank4
+	$(MAKE) --no-print-directory lp
 	@status=0; \
 		signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		signoff run $(G1250_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		signoff run $(BANK4_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+		signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 		$(MAKE) --no-print-directory g1250-own-checks || status=1; \
 		$(MAKE) --no-print-directory bank4-own-checks || status=1; \
+		$(MAKE) --no-print-directory lp-own-checks || status=1; \
 		$(MAKE) --no-print-directory worst-paths || status=1; exit $$status
 
 # WORST PATHS OF SIGN-OFF
-# The worst setup and hold path of each mode and corner in the sign-off runs of the four levels, for the
+# The worst setup and hold path of each mode and corner in the sign-off runs of the five levels, for the
 # release record; the test shows the script failing on cut and broken copies of one level's reports.
-SIGNOFF_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1250 $(TOP)_4bank
+SIGNOFF_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_1250 $(TOP)_4bank $(TOP)_lp
 
 .PHONY: worst-paths worst-paths-test
 worst-paths:
@@ -182,7 +187,7 @@ signoff-1.0: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 spare-check-test: $(PLACED_DEF)
 	tests/layout/spare_region.sh $(PLACED_DEF) $(NETLIST)
 
-CI_STEPS := bench eco1-bench g1250-bench bank4-bench bank4-mutants lef-check-test place check-layout spare-check-test equiv-place early
+CI_STEPS := bench eco1-bench g1250-bench bank4-bench bank4-mutants lp-bench lef-check-test place check-layout spare-check-test equiv-place early
 
 .PHONY: ci-steps
 ci: $(CI_STEPS)

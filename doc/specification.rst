@@ -664,3 +664,58 @@ outline is derived from the frozen netlist at 52% starting utilization in
 the Nashik-GNN implementation notes. The planned size is 60,000 logic
 cells, and the first synthesis gave 56,390 logic cells, 15,662 flops and
 1,228 clock gates (r18), with which the derivative's RTL is frozen.
+
+Release 1.4: gated macro clocks
+-------------------------------
+
+Release 1.4 is release 1.1 (THRESHOLD resets to 0x7F) with the clock of
+every macro gated by the macro's own enables. The function, the interface,
+the clocks, the modes, the schedule and every cycle count are those of
+release 1.1. The frozen 1.0 sources are not edited: release 1.4 is their
+copy with the patches of ``eco/`` and then those of ``lp/``, made by
+``make lp-source``.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each wrapper gates its macro's clock pins through ``gnn_clock_gate``
+instances of drive 8 (ICGx8DC), whose test enable is scan_en like that of
+every other clock gate. A macro whose enables are low keeps its read data
+and its contents, so a gated edge changes nothing that the design reads.
+
+=================== ================================ ==========================
+macro               clock pins                       gate enable
+=================== ================================ ==========================
+node bank           rclk                             rd_en
+node bank           wclk                             wr_en
+accumulator bank    rclk and wclk, one net           rd_en or wr_en
+edge bank           clk                              en
+weight memory       clk                              en
+=================== ================================ ==========================
+
+An accumulator bank keeps one clock net for both pins. The node pass
+reads an accumulator word and clears it at the same edge, with the read's
+enable and address registered once, and a scatter lane writes a sum at the
+edge at which it reads the next message's word. On two gates at different
+taps of the tree the write clock could reach the macro first, which
+returns the new word instead of the old one, and no timing arc between
+rclk and wclk would show it. A node bank gets two gates because no read
+and write of one node-bank address meet at one edge in any run of the
+bench, which its collision check asserts on every register file (the
+Nashik-GNN verification, section "Release 1.4 bench").
+
+Register stages
+~~~~~~~~~~~~~~~
+
+Three groups of registers that release 1.1 loads on every cycle load only
+when their input has changed or their content is read, so that synthesis
+gates their clocks. What a stage holds when it is read is unchanged.
+
+- The gather's two read stages of each bank (``node_bank_q``,
+  ``acc_bank_q``, ``node_transfer_q``, ``aggregate_transfer_q``) load in
+  the cycle after a read of that bank's macro by any of its users, and
+  one cycle later. A macro's read data changes only after such a read.
+- A scatter lane's stage loads with each message it takes (``pop``), and
+  its forward registers with each valid stage.
+- An entry of the ingest bin table loads only when it is cleared, shifted
+  or counted.

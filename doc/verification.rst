@@ -190,6 +190,39 @@ now waits 16 cycles for every window. These are RTL results. The gate-level
 runs and the own checks of the derivative's layout come with its sign-off
 run.
 
+Release 1.4 bench
+-----------------
+
+Release 1.4 runs the locked bench of 1.1 with two files more
+(``lp/tb.patch``, ``lp/design.patch``) and drops or changes no run.
+
+- ``tb/bank_collision_check.sv`` is bound to every register-file macro, so
+  it sees the macro's own clock pins in the RTL and in both netlists. It
+  counts, bank by bank, each edge at which a bank reads and writes one
+  address, and prints the counts at the end of every run. On a node bank,
+  which has a gate for each pin, the first such edge fails the run (DR-17).
+  On an accumulator bank, which keeps one net for both pins, the edges are
+  expected and only counted.
+- ``tb/run_digest.sv`` prints one line a run with the core cycles from the
+  first reset release to the end of the run, the accepted segment words
+  and a hash of each word with its cycle. ``make lp-runs`` runs the whole
+  bench on the 1.1 RTL and on release 1.4's and fails unless every run
+  passes on both with equal digests.
+
+No node bank has such an edge in any run. The accumulator banks have about
+1,030 on the workload, from the node pass's read and clear and, a few times
+a run, from a scatter lane whose write of a sum meets the read of the same
+word. Every digest is equal to 1.1's, so every cycle count is 1.1's (r24).
+The collision check was seen to fail on a node bank forced to read the
+address it writes, with its rule pointed at the accumulator banks and on a
+bank it could not name, and the comparison on a copy with one write gate
+stuck low, which the bench alone passes on the empty run.
+
+The gather bench of the copy (``make lp-gather``) drives the gated
+wrappers, the accumulator banks on one net, and the gather's read stages,
+which now load on their bank's read enables. It shows 5 cycles for each of
+the eight node banks, as in 1.1.
+
 Unit and block tests
 --------------------
 

@@ -10,6 +10,94 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# MACRO CLOCK GATES
+# A clock gate that drives a macro's clock pin stands in the first free sites past the halo, beside
+# the pin and in its row, so that the gated wire stays a few microns long. It is placed FIRM, and the
+# placer works round it.
+proc overlaps_fixed {x y width height} {
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x < [$box xMax] && [$box xMin] < $x + $width && $y < [$box yMax] && [$box yMin] < $y + $height} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_macro_gates {} {
+  set rows [$::block getRows]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set halo [expr {round($::macro_halo * $::dbu)}]
+  set placed 0
+  foreach macro [$::block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach name $::macro_clock_pins {
+      set pin [$macro findITerm $name]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [set source [driver [$pin getNet]]] eq ""} {
+        continue
+      }
+      set gate [$source getInst]
+      if {![string match ICG* [[$gate getMaster] getName]] || [$gate getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set width [[$gate getMaster] getWidth]
+      set height [[$gate getMaster] getHeight]
+
+      # outward from the pin's edge, in the nearest row that reaches there
+      set west [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+      if {$west} {
+        set x [expr {[$box xMin] - $halo - $width}]
+        set step [expr {-$site_width}]
+      } else {
+        set x [expr {[$box xMax] + $halo}]
+        set step $site_width
+      }
+      set reaching {}
+      foreach row $rows {
+        set row_box [$row getBBox]
+        set offset [expr {$x - [$row_box xMin]}]
+        if {$west} {
+          set row_x [expr {[$row_box xMin] + int(floor(double($offset) / $site_width)) * $site_width}]
+        } else {
+          set row_x [expr {[$row_box xMin] + int(ceil(double($offset) / $site_width)) * $site_width}]
+        }
+        if {[$row_box xMin] <= $row_x && $row_x + $width <= [$row_box xMax]} {
+          lappend reaching [list [expr {abs([$row_box yMin] + $height / 2 - $pin_y)}] $row $row_x]
+        }
+      }
+      if {![llength $reaching]} {
+        error "no row beside [$macro getName]/$name"
+      }
+      lassign [lindex [lsort -integer -index 0 $reaching] 0] -> row x
+      set row_box [$row getBBox]
+      set y [$row_box yMin]
+      while {[overlaps_fixed $x $y $width $height]} {
+        incr x $step
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+          error "no free site beside [$macro getName]/$name for [$gate getName]"
+        }
+      }
+      $gate setOrient [$row getOrient]
+      $gate setLocation $x $y
+      $gate setPlacementStatus FIRM
+      puts [format "place: %s at %.2f %.2f beside %s/%s" [$gate getName] [microns $x] [microns $y] [$macro getName] $name]
+      incr placed
+    }
+  }
+  return $placed
+}
+
+puts "place: [place_macro_gates] macro clock gates beside their pins"
+
 # GLOBAL PLACEMENT
 set place_density 0.60
 global_placement -timing_driven -density $place_density

@@ -17,18 +17,33 @@ detailed_placement
 # a latency on the pins, which TREE_OPTIONS lets the tree builder build as skew. The latency is
 # removed behind the tree, so that the pins are timed on their wires.
 set macro_pins {}
+set gate_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach name $macro_clock_pins {
-    if {[$inst findITerm $name] ne "NULL"} {
-      lappend macro_pins [$inst getName]/$name
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    lappend macro_pins [$inst getName]/$name
+    set source [driver [$iterm getNet]]
+    if {$source ne "" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+      lappend gate_pins [[$source getInst] getName]/CLK
     }
   }
 }
 set macro_pins [get_pins $macro_pins]
 set_clock_latency [expr {-$macro_clock_lead}] $macro_pins
+
+# A macro clock pin behind its own clock gate takes the lead through the gate: the gate's clock pin
+# leads by the lead and the gate's delay.
+if {[llength $gate_pins]} {
+  set gate_pins [get_pins [lsort -unique $gate_pins]]
+  set_clock_latency [expr {-$macro_clock_lead - $macro_gate_delay}] $gate_pins
+  puts "tree: [llength $gate_pins] macro clock gates lead by [expr {$macro_clock_lead + $macro_gate_delay}] ps"
+}
 
 # The latest arrival is read at the slow corner, the earliest at the fast one.
 proc report_macro_lead {corner property} {
@@ -77,6 +92,9 @@ if {[llength $clock_root_buffers]} {
 }
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_cells {*}$tree_options
 unset_clock_latency $macro_pins
+if {[llength $gate_pins]} {
+  unset_clock_latency $gate_pins
+}
 report_cts
 puts "tree: built in [expr {[clock seconds] - $started}] s"
 

@@ -21,6 +21,20 @@ set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$i
 set acc_banks [get_cells [lmap name $macros {expr {[string match $acc_bank_pattern $name] ? $name : [continue]}}]]
 
 # name, then the options of report_checks that select the group
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $macro_clock_pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [set source [driver [$iterm getNet]]] ne ""
+        && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+      lappend gate_enables [[$source getInst] getName]/ENA
+    }
+  }
+}
+
 set groups [list \
   "MAC array"       [list -to [get_cells u_mac_array.*]] \
   "requantization"  [list -to [get_cells u_requant.*]] \
@@ -32,6 +46,10 @@ set groups [list \
   "output ports"    [list -to [all_outputs]] \
   "whole block"     [list] \
 ]
+# Macros behind clock gates of their own add the gates' enables.
+if {[llength $gate_enables]} {
+  set groups [linsert $groups end-2 "gate enables" [list -to [get_pins [lsort -unique $gate_enables]]]]
+}
 
 set report [open $::env(GROUPS_REPORT) w]
 puts $report [format "# worst setup path of each group, %s, func at SS" $stage]

@@ -113,6 +113,8 @@ $(eval $(call gds_stream,$(ECO_DEF),$(RESULTS)/eco.gds))
 CLOCK_SKEW_LIMIT_PS ?= 40
 CLOCK_LATENCY_LIMIT_PS ?= 360
 CLOCK_CORNERS ?= SS FF
+# Set, the slew at every macro clock pin is held to it too.
+CLOCK_MACRO_SLEW_PS ?=
 SLVT_LIMIT_PCT ?= 32
 CHECKED_DEF ?= $(ROUTED_DEF)
 CHECKED_NETLIST ?= $(ROUTED_NETLIST)
@@ -124,7 +126,7 @@ clock-checks: $(CHECKED_DEF)
 	@for corner in $(CLOCK_CORNERS); do \
 		CLOCK_DEF=$(CHECKED_DEF) CLOCK_SDC=$(SDC_FUNC) CLOCK_CORNER=$$corner CLOCK_SPEF=$(RESULTS)/clock_$$corner.spef \
 		CLOCK_MAX_SKEW=$(CLOCK_SKEW_LIMIT_PS) CLOCK_MAX_LATENCY=$(CLOCK_LATENCY_LIMIT_PS) CLOCK_MACROS="$(MACROS)" \
-		$(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl > $(RESULTS)/clock_$$corner.log 2>&1 & \
+		$(if $(CLOCK_MACRO_SLEW_PS),CLOCK_MACRO_SLEW=$(CLOCK_MACRO_SLEW_PS)) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl > $(RESULTS)/clock_$$corner.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	for corner in $(CLOCK_CORNERS); do \

@@ -55,6 +55,8 @@ set synchroniser_module gnn_sync
 # CLOCK TREE
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_lead 30.0
+# Delay in ps of a macro's own clock gate at the slow corner, which its clock pin must lead by as well.
+set macro_gate_delay 35.0
 set clock_wire_layer M5
 set clock_layers M4-M7
 set clock_max_skew 40.0

@@ -1,6 +1,7 @@
 # Clock latency and skew of every register at one corner of the routed layout, read by openroad.
 # Environment: PLATFORM_DIR, CLOCK_DEF, CLOCK_SDC, CLOCK_CORNER (SS or FF), CLOCK_SPEF (written),
-# CLOCK_MAX_SKEW and CLOCK_MAX_LATENCY in ps, and CLOCK_MACROS if the macros are not those of 1.0.
+# CLOCK_MAX_SKEW and CLOCK_MAX_LATENCY in ps, CLOCK_MACROS if the macros are not those of 1.0, and
+# CLOCK_MACRO_SLEW in ps to read the slew and lead at every macro clock pin.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CLOCK_CORNER)
 set macros {fakeregfile_64x64 fakeram7_256x34 fakeram7_64x256}
@@ -71,4 +72,50 @@ foreach clock [all_clocks] {
     set failed 1
   }
 }
+# MACRO CLOCK PINS
+# Slew and lead at each macro clock pin, behind its clock gate where it has one. The lead counts from
+# the mean register arrival of the pin's clock.
+if {[info exists ::env(CLOCK_MACRO_SLEW)]} {
+  set means {}
+  foreach clock [all_clocks] {
+    set times {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name] ni $macros} {
+        lappend times [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $times]} {
+      dict set means [get_name $clock] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  set pins 0
+  set worst 0.0
+  set macro_cells {}
+  foreach macro $macros {
+    lappend macro_cells {*}[get_cells -quiet * -filter "ref_name == $macro"]
+  }
+  foreach inst $macro_cells {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        continue
+      }
+      set clocks [get_property $pin clocks]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set arrival [get_property $pin arrival_max_rise]
+      set lead [expr {[dict get $means [get_name [lindex $clocks 0]]] - $arrival}]
+      puts [format "clock pin: %-50s %s slew %5.1f ps lead %5.1f ps" [get_full_name $pin] $corner $slew $lead]
+      set worst [expr {max($worst, $slew)}]
+      incr pins
+      if {$slew > $::env(CLOCK_MACRO_SLEW)} {
+        set failed 1
+      }
+    }
+  }
+  puts [format "clock tree: %d macro clock pins at %s, slew at most %.1f ps (limit %s ps)" $pins $corner $worst $::env(CLOCK_MACRO_SLEW)]
+  if {!$pins} {
+    puts "clock tree: no macro clock pin found"
+    set failed 1
+  }
+}
+
 exit $failed
