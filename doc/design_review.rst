@@ -273,9 +273,10 @@ the accumulate loop.
      - Each accumulator bank keeps one gated net for both pins, enabled by
        either port. A node bank gets two gates only because the bench
        assertion finds no read and write of one address on one edge.
-     - bench assertion on every register file in every run, RTL and
-       netlists; the workload's scores against the model on the final
-       netlist (r26)
+     - assertion beside every node bank in every RTL run of the bench;
+       collision counts of every register file in every run (``make
+       lp-runs``); the workload's scores against the model on the final
+       netlist (r24, r28)
    * - DR-18
      - Test enable. A macro gate with its test enable tied low breaks the
        rule that every clock gate's test enable is scan_en, and the layout

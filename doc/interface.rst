@@ -230,3 +230,15 @@ after ``hit_last``, ``hit_ready`` can stay low longer, because the fourth
 edge pass that frees the banks starts later, and trailers come further
 apart. The AHB-Lite response time and the minimum reset length do not
 change.
+
+Release 1.4
+-----------
+
+Release 1.4 gates the clock of every macro by the macro's own enables and
+puts idle register stages behind clock gates (Nashik-GNN specification,
+section "Release 1.4: gated macro clocks"). It keeps this interface as
+release 1.1 has it, with THRESHOLD resetting to 0x7F. Every port accepts
+and drives on exactly the cycles of release 1.1: each run of the bench
+gives 1.1's cycle count and the same output words on the same cycles
+(``make lp-runs``). In shift mode scan_en opens every gate, the macros'
+too, so the scan chains shift as in release 1.1.

@@ -701,8 +701,8 @@ taps of the tree the write clock could reach the macro first, which
 returns the new word instead of the old one, and no timing arc between
 rclk and wclk would show it. A node bank gets two gates because no read
 and write of one node-bank address meet at one edge in any run of the
-bench, which its collision check asserts on every register file (the
-Nashik-GNN verification, section "Release 1.4 bench").
+bench. An assertion beside each node bank in the RTL fails the run where
+they would (the Nashik-GNN verification, section "Release 1.4 bench").
 
 Register stages
 ~~~~~~~~~~~~~~~

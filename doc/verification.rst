@@ -193,30 +193,34 @@ run.
 Release 1.4 bench
 -----------------
 
-Release 1.4 runs the locked bench of 1.1 with two files more
-(``lp/tb.patch``, ``lp/design.patch``) and drops or changes no run.
+Release 1.4 runs the locked bench of 1.1 unchanged, with every run. Two
+checks are added, and neither is part of the bench that sign-off builds,
+because sign-off's design check refuses a bench that reaches inside the
+design (a ``bind`` into it):
 
-- ``tb/bank_collision_check.sv`` is bound to every register-file macro, so
-  it sees the macro's own clock pins in the RTL and in both netlists. It
-  counts, bank by bank, each edge at which a bank reads and writes one
-  address, and prints the counts at the end of every run. On a node bank,
-  which has a gate for each pin, the first such edge fails the run (DR-17).
-  On an accumulator bank, which keeps one net for both pins, the edges are
-  expected and only counted.
-- ``tb/run_digest.sv`` prints one line a run with the core cycles from the
-  first reset release to the end of the run, the accepted segment words
-  and a hash of each word with its cycle. ``make lp-runs`` runs the whole
-  bench on the 1.1 RTL and on release 1.4's and fails unless every run
-  passes on both with equal digests.
+- An assertion beside each node bank in the patched RTL
+  (``lp/rtl.patch``) fails the run at any edge at which the bank reads
+  and writes one address, since a node bank has a gate for each clock pin
+  (DR-17). It runs in every RTL run of the bench, in sign-off's too.
+- ``make lp-runs`` (``tests/lp/compare_runs.sh``) runs the whole bench on
+  the 1.1 RTL and on release 1.4's with two more files bound in.
+  ``tests/lp/run_digest.sv`` prints one line a run with the core cycles
+  from the first reset release to the end of the run, the accepted segment
+  words and a hash of each word with its cycle, and the script fails
+  unless every run passes on both RTLs with equal digests.
+  ``tests/lp/bank_collision_check.sv`` is bound to every register-file
+  macro and counts, bank by bank, the edges at which a bank reads and
+  writes one address.
 
 No node bank has such an edge in any run. The accumulator banks have about
 1,030 on the workload, from the node pass's read and clear and, a few times
 a run, from a scatter lane whose write of a sum meets the read of the same
 word. Every digest is equal to 1.1's, so every cycle count is 1.1's (r24).
-The collision check was seen to fail on a node bank forced to read the
-address it writes, with its rule pointed at the accumulator banks and on a
-bank it could not name, and the comparison on a copy with one write gate
-stuck low, which the bench alone passes on the empty run.
+The assertion was seen to fail a workload run on a copy in which node bank
+3 also reads the address it writes. The collision count was seen to fail
+on that copy, with its node-bank rule pointed at the accumulator banks and
+on a bank it could not name, and the comparison on a copy with one write
+gate stuck low, which the bench alone passes on the empty run.
 
 The gather bench of the copy (``make lp-gather``) drives the gated
 wrappers, the accumulator banks on one net, and the gather's read stages,

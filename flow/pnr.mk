@@ -150,6 +150,19 @@ port-allowance: $(CHECKED_DEF) $(PORT_SPEF)
 		|| { tail -n 20 $(RESULTS)/port_allowance_$(PORT_CORNER).log; exit 1; }
 	@grep "^allowance:" $(RESULTS)/port_allowance_$(PORT_CORNER).log
 
+# LEAKAGE AT EVERY CORNER
+# Sign-off reports power at TT alone; the leakage of the checked layout is summed at each corner.
+LEAKAGE_CORNERS ?= SS TT FF
+
+.PHONY: leakage
+leakage: $(CHECKED_DEF)
+	@for corner in $(LEAKAGE_CORNERS); do \
+		LEAKAGE_DEF=$(CHECKED_DEF) LEAKAGE_CORNER=$$corner LEAKAGE_MACROS="$(MACROS)" \
+		$(OPENROAD) -no_init -no_splash -exit scripts/leakage.tcl > $(RESULTS)/leakage_$$corner.log 2>&1 \
+			|| { tail -n 5 $(RESULTS)/leakage_$$corner.log; exit 1; }; \
+		grep "^leakage:" $(RESULTS)/leakage_$$corner.log; \
+	done
+
 vt-check: $(CHECKED_NETLIST)
 	python3 scripts/vt_share.py $(CHECKED_NETLIST) --flavour SL --max-pct $(SLVT_LIMIT_PCT)
 

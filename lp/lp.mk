@@ -5,7 +5,7 @@
 # $(LP). Releases 1.0 to 1.3 are built as before.
 LP := $(BUILD)/lp
 LP_SOURCE := $(LP)/source
-LP_PATCHES := $(ECO1_PATCHES) lp/rtl.patch lp/tb.patch lp/design.patch
+LP_PATCHES := $(ECO1_PATCHES) lp/rtl.patch lp/tb.patch
 LP_CONFIG := signoff/$(TOP)_lp.toml
 LP_RESULTS := $(LP)/pnr
 LP_NETLIST := $(LP)/synth/$(TOP).v
@@ -144,6 +144,13 @@ POWER_NETLIST ?= $(LP_RESULTS)/eco.v
 .PHONY: lp-power-split
 lp-power-split:
 	python3 scripts/power_split.py $(POWER_RUN) --netlist $(POWER_NETLIST) --csv $(POWER_RUN)/power_split.csv
+
+# LEAKAGE
+# At SS, TT and FF, of this release's layout and of 1.1's.
+.PHONY: lp-leakage
+lp-leakage: $(LP)/design.json
+	$(LP_MAKE) leakage CHECKED_DEF=$(LP_RESULTS)/eco.def
+	$(MAKE) --no-print-directory leakage CHECKED_DEF=$(ECO1_RESULTS)/eco.def RESULTS=$(ECO1_RESULTS)
 
 # WORST PATH OF EACH UNIT
 # make lp-path-groups STAGE=4_place

@@ -7,7 +7,10 @@ gated net for rclk and wclk, each node bank two gates, and every macro gate
 is an ICGx8DC whose test enable is scan_en (DR-16, DR-17, DR-18). The
 bench patch added the DR-17 collision check on every register file and a
 digest of each run (core cycles from reset release, output words and a hash
-of every accepted segment word with its cycle).
+of every accepted segment word with its cycle). Both were bound into the
+design, which sign-off's design check later refused (r27), so the node
+banks' rule became an assertion in the RTL and the two files run only
+under ``make lp-runs``.
 
 Bench
 -----
