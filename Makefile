@@ -5,6 +5,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+comma := ,
+
 # DESIGN
 TOP := nashik_gnn
 MACS ?= 32
@@ -37,9 +39,9 @@ export RESULTS := $(BUILD)/pnr
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, whatever their dates. The stamp is rewritten only
-# then, so make sees it as new only then.
-stamp = mkdir -p $(dir $1) && { sha256sum $2 < /dev/null; echo '$3'; } | sha256sum > $1.new \
-	&& { if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi; }
+# then, so make sees it as new only then. Each make writes its own new stamp, as CI runs several at once.
+stamp = mkdir -p $(dir $1) && { sha256sum $2 < /dev/null; echo '$3'; } | sha256sum > $1.$$$$.new \
+	&& { if cmp -s $1.$$$$.new $1; then rm $1.$$$$.new; else mv $1.$$$$.new $1; fi; }
 
 .PHONY: FORCE
 FORCE:
@@ -187,10 +189,40 @@ signoff-1.0: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 spare-check-test: $(PLACED_DEF)
 	tests/layout/spare_region.sh $(PLACED_DEF) $(NETLIST)
 
-CI_STEPS := bench eco1-bench g1250-bench bank4-bench bank4-mutants lp-bench lef-check-test place check-layout spare-check-test equiv-place early
+# EARLY RUNS OF THE OTHER LEVELS
+# 1.1 is an ECO on the routed 1.0 database, so its early run reads its synthesized netlist; the levels
+# that are laid out anew are placed and judged on their placed layout.
+.PHONY: eco1-early g1250-early bank4-early lp-early lp-equiv-place
+eco1-early: $(ECO1)/synth/$(TOP).v
+	signoff run $(ECO1_CONFIG) --early $<
 
-.PHONY: ci-steps
-ci: $(CI_STEPS)
+g1250-early: $(ECO1)/design.json
+	$(G1250_MAKE) early CONFIG=$(G1250_CONFIG)
 
-ci-steps:
-	@echo $(CI_STEPS)
+bank4-early: $(BANK4)/design.json
+	$(BANK4_MAKE) early CONFIG=$(BANK4_CONFIG)
+
+lp-early: $(LP)/design.json
+	$(LP_MAKE) early CONFIG=$(LP_CONFIG)
+
+lp-equiv-place: $(LP)/design.json
+	$(LP_MAKE) equiv-place
+
+# CI
+# CI runs these lanes side by side, and the steps of a lane one after the other (.ci/run). The longest
+# lane is the 1.0 bench with its coverage and mutants. The derivative's mutants and coverage run in its
+# whole sign-off under make signoff.
+CI_LANES := bench \
+	place,check-layout,spare-check-test,equiv-place,early \
+	eco1-bench,g1250-bench,bank4-bench,lp-bench,lef-check-test,eco1-early \
+	g1250-early \
+	bank4-early \
+	lp-runs,lp-equiv-place,lp-early
+
+.PHONY: ci-lanes ci-sources
+ci: $(subst $(comma), ,$(CI_LANES))
+
+ci-sources: eco1-source bank4-source lp-source
+
+ci-lanes:
+	@for lane in $(CI_LANES); do echo $$lane; done
