@@ -468,6 +468,73 @@ What changed against 1.0
 - Nothing else: the grid, the trees, the margins, scan (eight chains),
   spares (one group a region) and the routing settings are 1.0's.
 
+Release 1.4: gated macro clocks
+-------------------------------
+
+Release 1.4 is the 1.1 function with every macro clock gated by the
+macro's own enables and the idle register stages behind clock gates
+(specification, section Release 1.4). It is built by ``make lp`` from the
+copy with the patches of ``eco/`` and ``lp/``, in 1.0's outline, pins,
+pin order, grid and macro places, with 1.0's flow and settings, LVT alone.
+Its constraints are 1.0's, with the macro gates' enables reported as a
+group of their own (``constraints/func_lp.sdc``).
+
+Macro gates
+~~~~~~~~~~~
+
+A macro clock pin loads about 25 fF, 27 fF with its wire. An ICGx1 would
+give about 200 ps of slew into it at TT, so every macro gate is an
+ICGx8DC, the kit's strongest gate, and drives one pin (a node bank's
+rclk or wclk, an edge bank's or the weight memory's clk) or two (an
+accumulator bank's rclk and wclk on one net). The placement puts each gate
+in the first free sites past the 2 um halo, in the row nearest the pin,
+by a query of the pin and the rows, and holds it FIRM, so the gated net is
+a few microns long.
+
+The macros' clock pins keep their planned lead of about 30 ps over the
+registers. The tree builder is asked for the lead plus the gate's delay
+at SS (35 ps) at each gate's clock pin, so the gate's output reaches the
+macro about 30 ps early. The enables come from registers and meet the
+gate's setup at that earlier edge with 172 ps to spare at the end (r28).
+On the routed layout the macro pins lead the registers' mean by 19.5 to
+30.4 ps at SS and 12.0 to 20.6 ps at FF, with at most 43.3 ps of slew at
+SS, 32.6 ps at TT and 27.2 ps at FF, which the own clock check holds to
+60 ps at every corner (DR-16).
+
+The idle stages of the gather, the scatter lanes and the bin table sit
+behind 49 ICGx1 gates written in the RTL, each with a tree behind it.
+Left to synthesis, the same stages got enables and eight or nine gates of
+about seven flops each, which cost 2.9 mW more than they saved (r27).
+clk_core reads 295.3 to 314.4 ps at SS with 19.1 ps of skew (1.1: 336 to
+356 ps), within 1.0's bounds of 360 ps and 40 ps.
+
+Power split
+~~~~~~~~~~~
+
+On the workload at TT (sign-off's power table split by
+``scripts/power_split.py``; estimates, since the macros' power rests on
+their views and the stated figures):
+
+================================ ========== ========== ==========
+part                             1.1 (mW)   r26 (mW)   r28 (mW)
+================================ ========== ========== ==========
+stated macro power               36.000     36.000     36.000    
+macro clock pins                 111.983    10.334     10.334   
+other macro pins                 0.152      0.152      0.153    
+register clock pins (estimate)   11.769     11.771     6.698     
+registers otherwise              2.692      2.727      2.704       
+clock trees                      14.734     10.735     8.661    
+clock gates                      2.181      1.349      1.445    
+combinational logic              5.225      5.113      5.252    
+leakage                          2.839      2.832      2.836   
+total                            187.575    81.013     74.082   
+================================ ========== ========== ==========
+
+r26 gated the macros alone, and r28 is the release's layout with the idle
+stages gated as well. The clock-pin part rests on the kit's views, which
+charge 1.345 pJ on every edge of a macro clock pin, enabled or not; a
+compiled memory that charges a disabled edge less would save less.
+
 Margins
 -------
 

@@ -185,6 +185,48 @@ What the chip sees differently:
   SS (1.1: +7.9 and +19.3 ps).
 - Spares. 559 spare cells, one group in each of 43 regions, all free.
 
+Release 1.4: gated macro clocks
+-------------------------------
+
+Release 1.4 is release 1.1 with every macro clock gated by the macro's own
+enables and the idle register stages behind clock gates (interface
+specification and specification, sections Release 1.4). It is a new
+implementation in 1.0's outline, pins, pin order and grid, so a chip that
+places 1.0 or 1.1 places 1.4 the same way: its LEF equals 1.0's in outline
+and pins (``make lp-lef-check``), and sign-off holds the ports, pins, pin
+order and outline to 1.0's database. The function, the interface and every
+cycle count are those of 1.1.
+
+What the chip sees differently:
+
+- Liberty. The four timing views are new and must be taken from
+  ``views/lp/``. Clock insertion, from the timing views at zero input
+  transition:
+
+  =========== ============== ============== ============== ==============
+  clock       SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
+  =========== ============== ============== ============== ==============
+  clk_core    221.2          274.3          137.8          173.7
+  clk_fabric  94.6           102.1          60.3           67.0
+  =========== ============== ============== ============== ==============
+
+- Power. On the workload at TT the block takes 74.1 mW against
+  187.6 mW for 1.1 (r28, r23). The macros' stated power is 36.0 mW in
+  both; the energy that the kit's views charge on the macros' clock pins
+  falls from 112.0 mW to 10.3 mW because a macro is clocked only
+  on the cycles on which it is enabled. The saving is an estimate that
+  rests on the kit's views, which charge a disabled clock edge in full: a
+  compiled memory that charges such an edge less would save less.
+- Leakage, summed by ``make lp-leakage`` from the kit's Liberty of each
+  corner (the macros' single view at every corner): 3.90 mW at SS,
+  2.83 mW at TT and 2.77 mW at FF (1.1: 3.94, 2.83 and
+  2.78 mW), of which 2.71 mW is the macros' views.
+- Static drop. 0.37% on VDD and 0.55% on VSS against 0.86%
+  and 0.89% for 1.1, under the same conditions as below.
+- Hold. The block's own worst hold slack is +5.2 ps at FF and
+  +18.2 ps at SS (1.1: +7.9 and +19.3 ps).
+- Spares. 689 spare cells, one group in each of 53 regions, all free.
+
 Which views belong to which release:
 
 =========== =========================== ================================= =========
@@ -194,6 +236,7 @@ release     LEF                         Liberty                           databa
 1.1         ``views/eco1/``             ``views/eco1/``                   r14
 1.2         ``views/g1250/``            ``views/g1250/``                  r17 (= r16)
 1.3         ``views/bank4/``            ``views/bank4/``                  r21
+1.4         ``views/lp/``               ``views/lp/``                     r28
 =========== =========================== ================================= =========
 
 ``make bank4-views`` builds the whole 1.3 package into

@@ -30,6 +30,12 @@ r19   1.3 route        +33.5 (f)  0         +7.5 (f)  0        0     10,688 (p) 
 r20   1.3 sign-off     +39.3 (w)  0         +6.7      0        0     11,848 (c)   29 pass; frozen start unreadable, dropped
 r21   1.3 sign-off     +39.3 (w)  0         +6.7      0        0     11,848 (c)   1.3 SIGNOFF PASS; its record
 r22   release run      +34.2 (w)  0         +6.7      0        0     11,848 (c)   release 1.3: all four configurations pass
+r23   1.1 power split  n/a        n/a       n/a       n/a      n/a   n/a          macro clock pins 112.0 of 187.6 mW
+r24   1.4 synthesis    n/a        n/a       n/a       n/a      n/a   n/a          29 macro gates; 1.1's cycles on every run
+r25   1.4 placement    -13.1      -13.1     n/a       n/a      n/a   13,991 (p)   macro gates at their pins; plan stands
+r26   1.4 sign-off     +44.3 (w)  0         +6.6      0        0     14,577 (c)   30 pass; 81.0 mW; 8,266 flops ungated
+r27   1.4 sign-off     +52.7 (w)  0         +4.6      0        0     15,846 (c)   enables cost 2.9 mW; bench binds refused
+r28   1.4 sign-off     +45.9 (w)  0         +5.2      0        0     14,818 (c)   1.4 SIGNOFF PASS, 74.1 mW; its record
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
@@ -40,6 +46,6 @@ r22   release run      +34.2 (w)  0         +6.7      0        0     11,848 (c) 
 (p): the placement's design area less the macros' area (6,802 um2; 5,304
 um2 for 1.3).
 
-Rows r15 to r17 are the 1.25 GHz grade (release 1.2) at 0.8 ns and rows
-r18 on the four-bank derivative (release 1.3), except release runs, which
-judge every release.
+Rows r15 to r17 are the 1.25 GHz grade (release 1.2) at 0.8 ns, rows r18
+to r22 the four-bank derivative (release 1.3) and rows from r23 the power
+recovery (release 1.4), except release runs, which judge every release.

@@ -60,3 +60,18 @@ nashik_gnn_eco1,setup_slack_ns,0.034226
 nashik_gnn_eco1,synth_cells,70922
 nashik_gnn_eco1,timed_endpoints,116781
 nashik_gnn_eco1,wire_length_um,696076
+nashik_gnn_lp,bench_dense_cycles,14391
+nashik_gnn_lp,bench_event_cycles,13460
+nashik_gnn_lp,cell_area_um2,14818
+nashik_gnn_lp,core_area_um2,35688.6
+nashik_gnn_lp,die_area_um2,37438.2
+nashik_gnn_lp,excepted_endpoints,1240
+nashik_gnn_lp,exceptions,13
+nashik_gnn_lp,hold_slack_ns,0.00515
+nashik_gnn_lp,max_delays_ns,0.8888
+nashik_gnn_lp,period_ns,0.8888
+nashik_gnn_lp,power_mw,74.0817
+nashik_gnn_lp,setup_slack_ns,0.045945
+nashik_gnn_lp,synth_cells,70876
+nashik_gnn_lp,timed_endpoints,117175
+nashik_gnn_lp,wire_length_um,699875
