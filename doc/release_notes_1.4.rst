@@ -141,6 +141,12 @@ Those of release 1.1 stand (release notes 1.0 and 1.1), and:
   whole die found no violation. LVS traces metal to pins without device
   extraction. Power, drop and the macros' paths remain estimates, and
   leakage at SS and FF comes from the own sum, not from sign-off.
+- A simulation of the whole workload run with every register of the
+  design and the bench starting unknown stalls the bench's bus, on the 1.1
+  RTL as on 1.4's, so it was seen while writing the checks and not
+  traced. The bench runs from random two-state starts, as sign-off's
+  does, and the reset-from-unknown check holds every control output known
+  after reset.
 - Two mutants survive, as in 1.1, both shown to change no output.
 
 Rebuilding

@@ -251,6 +251,11 @@ test                            checks
                                 without one region's spare group
 ``python3 -m unittest``         the reference model's rules on hand-worked examples
 (in ``model/``)
+``make lp-runs``                every run of the bench on the 1.1 RTL and on release 1.4's,
+                                with equal cycles and output words, and the register files'
+                                collision counts
+``make power-split-test``       the power split reproduces sign-off's power figure, and fails
+                                on broken copies of a sign-off run
 =============================== ===============================================================
 
 Each of these was seen to fail on a bad input: a flipped expected value, a
@@ -258,7 +263,11 @@ wrong expected latency, swapped or reordered chain links, a run without the
 random start of the handshake, broken copies of the model, a renamed pin in
 a timing view, a fast view written with both corners loaded, whose
 minimum periods were the slow corner's, a layout without one region's
-spare cells, and spare flops whose clock pins were left unconnected.
+spare cells, and spare flops whose clock pins were left unconnected. The
+checks of release 1.4 failed on a node bank forced to read what it
+writes, on one write gate stuck low, on a cut power table, a missing or
+garbled activity line and a changed total, on a macro pin slew limit of
+30 ps, and, for the leakage sum, on a corner without Liberty.
 
 What is not covered
 -------------------
