@@ -120,6 +120,18 @@ setup / hold and output setup / hold: func SS +66.8 / +33.6 / +132.4 /
 +60.8 ps, func FF +269.1 / +10.9 / +292.5 / +27.3 ps, shift SS +963.7 /
 +35.3 / +7,650 / +54.6 ps, shift FF +922.1 / +11.7 / +7,808 / +22.9 ps.
 
+Releases 1.0 to 1.3 with the changed flow
+-----------------------------------------
+
+The placement, tree, path-group and clock-check scripts gained the macro
+gates' handling, which finds nothing in the other releases. Rebuilt with
+them in this working tree: 1.0's synthesized netlist, placed DEF, tree
+database, final DEF and netlist, 1.2's and 1.3's synthesized netlists,
+placed and final DEF, final netlists and LEF and Liberty views are equal
+byte for byte to release run r22's. 1.1's ECO was not rerun; it starts
+from 1.0's routed database, which is unchanged. The release run will
+check all of them again.
+
 What was not checked
 --------------------
 
