@@ -127,10 +127,10 @@ The placement, tree, path-group and clock-check scripts gained the macro
 gates' handling, which finds nothing in the other releases. Rebuilt with
 them in this working tree: 1.0's synthesized netlist, placed DEF, tree
 database, final DEF and netlist, 1.2's and 1.3's synthesized netlists,
-placed and final DEF, final netlists and LEF and Liberty views are equal
-byte for byte to release run r22's. 1.1's ECO was not rerun; it starts
-from 1.0's routed database, which is unchanged. The release run will
-check all of them again.
+placed and final DEF, final netlists and LEF and Liberty views, and
+1.1's synthesized netlist, final DEF and netlist after its ECO on that
+1.0 database and its views are equal byte for byte to release run r22's.
+The release run will check all of them again.
 
 What was not checked
 --------------------
