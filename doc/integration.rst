@@ -236,7 +236,7 @@ release     LEF                         Liberty                           databa
 1.1         ``views/eco1/``             ``views/eco1/``                   r14
 1.2         ``views/g1250/``            ``views/g1250/``                  r17 (= r16)
 1.3         ``views/bank4/``            ``views/bank4/``                  r21
-1.4         ``views/lp/``               ``views/lp/``                     r28
+1.4         ``views/lp/``               ``views/lp/``                     r29 (= r28)
 =========== =========================== ================================= =========
 
 ``make bank4-views`` builds the whole 1.3 package into

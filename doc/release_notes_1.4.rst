@@ -6,12 +6,14 @@ Release 1.4 of ``nashik_gnn`` is the power recovery of release 1.1: the
 macro gated by the macro's own enables and the idle register stages
 behind clock gates, laid out anew in the outline, pins, pin order and grid
 of release 1.0. On the workload at TT it takes 74.1 mW against
-187.6 mW for 1.1, an estimate that rests on the kit's macro views. Its
-record run, r28 (the sign-off command with ``--record`` on the layout of
-``make lp``, in the working tree of ab9689a), gave **SIGNOFF PASS** with
-nothing open, and every own check of its layout passed. The release run, ``make signoff`` from a clean
-checkout with the release bars over all five configurations, has not been
-made yet, so these notes describe a release candidate.
+187.6 mW for 1.1, an estimate that rests on the kit's macro views. It is
+commit 9ea9e7b and its release run, r29: ``make signoff`` from a clean
+checkout with the sign-off command's release bars rebuilt releases 1.0 to
+1.4 and gave **SIGNOFF PASS** for all five configurations with nothing
+open, and every own check of the five layouts passed. 1.4 came out byte
+for byte as its record run, r28 (the sign-off command with ``--record``
+on the layout of ``make lp``, in the working tree of ab9689a), and 1.0
+to 1.3 as in release run r22.
 
 What changes
 ------------
@@ -71,9 +73,9 @@ Targets
 -------
 
 =============================== ================= ============================ ============================
-target                          specification     1.1 (r14, r22)               1.4 (r28)
+target                          specification     1.1 (r14, r22)               1.4 (r28, r29)
 =============================== ================= ============================ ============================
-sign-off, every mode and corner SIGNOFF PASS      SIGNOFF PASS                 SIGNOFF PASS (record run)
+sign-off, every mode and corner SIGNOFF PASS      SIGNOFF PASS                 SIGNOFF PASS, release bars
 power, workload at TT           <= 110 mW (1.4)   187.6 mW                     74.1 mW
 setup, func, SS / TT / FF       >= 0              +34.2 / +191.4 / +262.8 ps   +45.9 / +198.2 / +268.9 ps
 setup, shift, SS / TT / FF      >= 0              +465.1 / +591.3 / +656.5 ps  +503.9 / +618.7 / +681.8 ps

@@ -36,6 +36,7 @@ r25   1.4 placement    -13.1      -13.1     n/a       n/a      n/a   13,991 (p) 
 r26   1.4 sign-off     +44.3 (w)  0         +6.6      0        0     14,577 (c)   30 pass; 81.0 mW; 8,266 flops ungated
 r27   1.4 sign-off     +52.7 (w)  0         +4.6      0        0     15,846 (c)   enables cost 2.9 mW; bench binds refused
 r28   1.4 sign-off     +45.9 (w)  0         +5.2      0        0     14,818 (c)   1.4 SIGNOFF PASS, 74.1 mW; its record
+r29   release run      +34.2 (w)  0         +5.2      0        0     14,818 (c)   release 1.4: all five configurations pass
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
