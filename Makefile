@@ -189,6 +189,13 @@ signoff-1.0: $(NETLIST) $(FINAL_FILES) $(VIEW_FILES)
 spare-check-test: $(PLACED_DEF)
 	tests/layout/spare_region.sh $(PLACED_DEF) $(NETLIST)
 
+# RESET SKEW
+# The weight rows across a core reset that reaches the register file's memory port 40 ps after the rest of
+# the file, and 40 ps before it, swept over every cycle of a commit, on the sources of each level.
+.PHONY: reset-skew
+reset-skew: $(ECO1)/design.json $(BANK4)/design.json $(LP)/design.json
+	@status=0; for design in design.json $^; do tests/reset/run_skew.sh $$design || status=1; done; exit $$status
+
 # EARLY RUNS OF THE OTHER LEVELS
 # 1.1 is an ECO on the routed 1.0 database, so its early run reads its synthesized netlist; the levels
 # that are laid out anew are placed and judged on their placed layout.
@@ -217,7 +224,7 @@ CI_LANES := bench \
 	eco1-bench,g1250-bench,bank4-bench,lp-bench,lef-check-test,eco1-early \
 	g1250-early \
 	bank4-early \
-	lp-runs,lp-equiv-place,lp-early
+	lp-runs,reset-skew,lp-equiv-place,lp-early
 
 .PHONY: ci-lanes ci-sources
 ci: $(subst $(comma), ,$(CI_LANES))

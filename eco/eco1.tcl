@@ -9,7 +9,8 @@ set started [clock seconds]
 set register_pattern {^u_csr\.threshold_q\\?\[(\d+)\\?\]}
 set register_width 8
 set reset_value 0x7F
-set reset_synchroniser u_core_reset_sync.u_second
+# The registered copy of the core reset, whose instance name synthesis extends.
+set reset_synchroniser u_core_reset_sync.rst_n_reg
 set net_prefix eco1_threshold
 
 open_scenes 8_eco
@@ -66,7 +67,7 @@ proc reset_polarity {net} {
       return -1
     }
     set inst [$source getInst]
-    if {[$inst getName] eq $::reset_synchroniser} {
+    if {[string match "$::reset_synchroniser*" [$inst getName]]} {
       return [expr {$inversions % 2}]
     }
     set master [[$inst getMaster] getName]

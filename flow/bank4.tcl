@@ -16,6 +16,8 @@ set core_area {2.16 2.16 237.33 119.88}
 # MACRO PINS
 # The 128 x 64 register file's supply stripes on M4 start 48 nm inside its pin edge (the 64 x 64's
 # 96 nm). Where an M5 track crossed a pin 8 to 12 nm inside the edge, the router dropped its vias there,
-# against the stripes, and left about 970 spacing faults at two banks in the first route (r19). Each
-# bank's pin edge is moved onto a track, or to where one lies at most 12 nm outside it.
-set pin_edge_track 0.012
+# against the stripes, and left about 970 spacing faults at two banks in the first route (r19). With a
+# track 10 or 12 nm outside the edge, the next one lies 36 or 38 nm inside, and the three banks placed
+# so drew all 23 faults of a later route (r30). Each bank's pin edge is moved onto a track, or to where
+# one lies at most 4 nm outside it, so that the next track inside falls on the stripes' ends.
+set pin_edge_track 0.004

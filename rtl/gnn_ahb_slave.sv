@@ -2,6 +2,7 @@
 module gnn_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,     // the synchroniser's output, low from the pin's fall
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -111,8 +112,8 @@ module gnn_ahb_slave (
   end
 
   // OUTPUTS
-  assign hreadyout = ready_q & rst_n;
-  assign hresp = hresp_q & rst_n;
+  assign hreadyout = ready_q & port_rst_n;
+  assign hresp = hresp_q & port_rst_n;
   assign hrdata = hrdata_q;
   assign launch = launch_q;
   assign write = write_q;

@@ -46,19 +46,26 @@ module nashik_gnn #(
   assign scan_out = '0;
 
   // RESETS
+  // The registers take the registered copies as their synchronous resets. The
+  // asynchronous outputs gate the ports from the pin's fall, and the
+  // handshake registers the core's once more for its own decision.
   logic core_rst_n;
+  logic core_port_rst_n;
   logic fabric_rst_n;
+  logic fabric_port_rst_n;
 
   gnn_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_port_rst_n),
+    .rst_n_reg (core_rst_n)
   );
 
   gnn_reset_sync u_fabric_reset_sync (
     .clk       (clk_fabric),
     .rst_n_in  (rst_fabric_n),
-    .rst_n_out (fabric_rst_n)
+    .rst_n_out (fabric_port_rst_n),
+    .rst_n_reg (fabric_rst_n)
   );
 
   // CONTROL
@@ -105,6 +112,7 @@ module nashik_gnn #(
   gnn_ahb_slave u_ahb_slave (
     .clk       (clk_fabric),
     .rst_n     (fabric_rst_n),
+    .port_rst_n (fabric_port_rst_n),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
     .htrans    (ahb_htrans),
@@ -137,7 +145,7 @@ module nashik_gnn #(
     .f_rdata           (handshake_rdata),
     .f_error           (handshake_error),
     .c_clk             (clk_core),
-    .c_rst_n           (core_rst_n),
+    .c_rst_n           (core_port_rst_n),
     .c_req_valid       (req_valid),
     .c_req_write       (req_write),
     .c_req_addr        (req_addr),
@@ -273,7 +281,7 @@ module nashik_gnn #(
     .busy               (ingest_busy)
   );
 
-  assign hit_ready = ingest_hit_ready & core_rst_n;
+  assign hit_ready = ingest_hit_ready & core_port_rst_n;
 
   gnn_sorter u_sorter (
     .clk          (clk_core),
@@ -662,6 +670,6 @@ module nashik_gnn #(
     .last_flags            (last_flags)
   );
 
-  assign seg_valid = output_seg_valid & core_rst_n;
+  assign seg_valid = output_seg_valid & core_port_rst_n;
 
 endmodule

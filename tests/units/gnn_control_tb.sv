@@ -51,19 +51,25 @@ module gnn_control_tb;
   // RESET PINS AND SYNCHRONISERS
   logic rst_core_pin_n = 1'b1;
   logic rst_fabric_pin_n = 1'b1;
+  // As in the block: the outputs gate the ports and feed the handshake's core
+  // register, the registered copies are the registers' synchronous resets.
   logic core_rst_n;
   logic fabric_rst_n;
+  logic core_reg_rst_n;
+  logic fabric_reg_rst_n;
 
   gnn_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n_in  (rst_core_pin_n),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .rst_n_reg (core_reg_rst_n)
   );
 
   gnn_reset_sync u_fabric_reset (
     .clk       (clk_fabric),
     .rst_n_in  (rst_fabric_pin_n),
-    .rst_n_out (fabric_rst_n)
+    .rst_n_out (fabric_rst_n),
+    .rst_n_reg (fabric_reg_rst_n)
   );
 
   // BUS
@@ -125,7 +131,8 @@ module gnn_control_tb;
 
   gnn_ahb_slave u_slave (
     .clk       (clk_fabric),
-    .rst_n     (fabric_rst_n),
+    .rst_n     (fabric_reg_rst_n),
+    .port_rst_n (fabric_rst_n),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),
@@ -148,7 +155,7 @@ module gnn_control_tb;
 
   gnn_cdc_handshake u_handshake (
     .f_clk             (clk_fabric),
-    .f_rst_n           (fabric_rst_n),
+    .f_rst_n           (fabric_reg_rst_n),
     .f_launch          (f_launch),
     .f_write           (f_write),
     .f_addr            (f_addr),
@@ -171,7 +178,7 @@ module gnn_control_tb;
 
   gnn_csr u_csr (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_reg_rst_n),
     .req_valid           (c_req_valid),
     .req_write           (c_req_write),
     .req_addr            (c_req_addr),
@@ -296,12 +303,12 @@ module gnn_control_tb;
   always @(posedge rst_fabric_pin_n) begin
     @(posedge clk_fabric);
     #1;
-    if (fabric_rst_n !== 1'b0 || hreadyout !== 1'b0) begin
+    if (fabric_rst_n !== 1'b0 || fabric_reg_rst_n !== 1'b0 || hreadyout !== 1'b0) begin
       early_release++;
     end
     @(posedge clk_fabric);
     #1;
-    if (rst_fabric_pin_n && (fabric_rst_n !== 1'b1 || hreadyout !== 1'b1)) begin
+    if (rst_fabric_pin_n && (fabric_rst_n !== 1'b1 || fabric_reg_rst_n !== 1'b1 || hreadyout !== 1'b1)) begin
       late_release++;
     end
   end
@@ -309,12 +316,12 @@ module gnn_control_tb;
   always @(posedge rst_core_pin_n) begin
     @(posedge clk_core);
     #1;
-    if (core_rst_n !== 1'b0) begin
+    if (core_rst_n !== 1'b0 || core_reg_rst_n !== 1'b0) begin
       early_release++;
     end
     @(posedge clk_core);
     #1;
-    if (rst_core_pin_n && core_rst_n !== 1'b1) begin
+    if (rst_core_pin_n && (core_rst_n !== 1'b1 || core_reg_rst_n !== 1'b1)) begin
       late_release++;
     end
   end
@@ -323,6 +330,25 @@ module gnn_control_tb;
     #1;
     if (core_rst_n !== 1'b0) begin
       early_release++;
+    end
+  end
+
+  // Each registered copy falls at the first clock edge after its pin falls.
+  int copy_late = 0;
+
+  always @(negedge rst_core_pin_n) begin
+    @(posedge clk_core);
+    #1;
+    if (!rst_core_pin_n && core_reg_rst_n !== 1'b0) begin
+      copy_late++;
+    end
+  end
+
+  always @(negedge rst_fabric_pin_n) begin
+    @(posedge clk_fabric);
+    #1;
+    if (!rst_fabric_pin_n && fabric_reg_rst_n !== 1'b0) begin
+      copy_late++;
     end
   end
 
@@ -1177,6 +1203,7 @@ module gnn_control_tb;
     events_running = 1'b0;
 
     check(ready_in_reset == 0, $sformatf("ahb_hreadyout low during every fabric reset (%0d violations)", ready_in_reset));
+    check(copy_late == 0, $sformatf("registered reset copies fall at the first edge (%0d late)", copy_late));
     check(early_release == 0 && late_release == 0,
           $sformatf("synchronisers release at the second edge (%0d early, %0d late)", early_release, late_release));
     check(stray_done == 0, $sformatf("no acknowledge outside a waiting access (%0d)", stray_done));
