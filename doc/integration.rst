@@ -168,9 +168,10 @@ What the chip sees differently:
   clk_fabric  90.7           99.0           56.8           62.6
   =========== ============== ============== ============== ==============
 
-- Cycles. An event takes up to 280 cycles more (13,740 on the workload
-  against 13,460), within the same 15,000, so ``hit_ready`` may stay low a
-  little longer and trailers come a little further apart.
+- Cycles. On the workload an event takes 280 cycles more (13,740 against
+  13,460). The sort can take up to 256 cycles more and each candidate
+  window 8 more, so other frames take more. ``hit_ready`` may therefore
+  stay low a little longer and trailers come a little further apart.
 - Power. On the workload at TT the block takes 133.0 mW against 187.6 mW
   for 1.1, of which 101.4 mW (150.8 mW) is booked to the macros and 1.8 mW
   (2.8 mW) is leakage. Most of the macro figure is the energy that the

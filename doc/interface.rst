@@ -46,7 +46,9 @@ Both streams transfer a word in every cycle in which valid and ready are
 high. ``seg_valid`` never falls and ``seg_data``, ``seg_last`` and
 ``seg_trigger`` never change while a word waits. Outside the core reset,
 ``seg_last`` is low whenever ``seg_valid`` is low.
-``hit_ready`` may change in any cycle.
+``hit_ready`` may change in any cycle. The hit source may lower
+``hit_valid``, or change ``hit_data`` and ``hit_last``, before its word is
+taken.
 
 Hit stream
 ----------
@@ -140,10 +142,19 @@ address  name          access class    fields
 0x15C    WREAD7        RO     config   word 7
 ======== ============= ====== ======== ===================================================
 
-The LAST registers and STICKY are loaded as a trailer is accepted, and reset
-to zero with EVENT_COUNT. WSTAGE7 reads as zero, because its write commits
-and clears the staging register. Unused bits read as zero and are ignored
-on writes.
+The LAST registers and STICKY are loaded as a trailer is accepted and reset
+to zero by the core reset. CLEAR leaves the LAST registers unchanged.
+WSTAGE7 reads as zero, because its write commits and clears the staging
+register. Unused bits read as zero and are ignored on writes.
+
+The busy bits of STATUS are defined as follows:
+
+- [1] ingest busy: a frame is open, or binned and not yet taken by the
+  sort;
+- [2] array busy: from the start of an event's sort to the end of its
+  fourth edge pass;
+- [3] output busy: from the start of the fourth edge pass until its
+  trailer is accepted.
 
 Configuration class. The registers marked config, and the weight memory
 behind them, can be read and written only while the engine is idle. Any

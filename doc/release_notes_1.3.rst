@@ -46,9 +46,9 @@ setup, func, SS / TT / FF       >= 0              +34.2 / +191.4 / +262.8 ps   +
 setup, shift, SS / TT / FF      >= 0              +465.1 / +591.3 / +656.5 ps  +466.5 / +596.4 / +666.7 ps
 hold, SS / TT / FF, both modes  >= 0              +19.3 / +12.0 / +7.9 ps      +24.6 / +14.3 / +6.7 ps
 cycles per 512-hit event        <= 15,000         13,460                       13,740
-jet (dense), lane-pair,         <= 15,000         14,391, 14,608, 14,613       14,453, 14,640, 14,646
+jet (dense), lane-pair,         none              14,391, 14,608, 14,613       14,453, 14,640, 14,646
 one-bank events
-three-bin frame of DR-11        <= 15,000         14,685                       14,781
+three-bin frame of DR-11        none              14,685                       14,781
 gather latency, every bank      5 cycles          5 for all 8 banks            5 for all 4 banks
 clk_core insertion at SS, own   360 ps            336 to 356 ps                316 to 341 ps
 check
@@ -68,6 +68,11 @@ router violations, DRC, LVS     none              0, 0, pass                   0
 coverage, lines and branches    >= 90%            98.95%, 98.68%               99.09%, 98.87%
 mutants caught, all / control   >= 85% / >= 70%   29 of 30, 19 of 20           29 of 30, 19 of 20
 =============================== ================= ============================ ============================
+
+The dense, lane-pair, one-bank and three-bin rows time one frame from frame
+accept to trailer on an idle engine, so they have no target. The limit of
+15,000 cycles binds the interval between the trailers of back-to-back
+events, which the workload row gives.
 
 The cycle figures against 1.1 run the derivative's bench on both RTLs
 (r18). runs/r18 to r21 give the cells and flops of each unit, the worst

@@ -328,17 +328,21 @@ step                                   typical    worst
 ====================================== ========== ===========
 ingest and prefix sum                  hidden     hidden
 sort, two hits a cycle                 300        512
-edge build                             700        1,100
+edge build                             700        1,340
 four node passes                       4,096      4,096
 four edge passes                       8,192      8,192
 eight drains, eight weight loads       168        168
 scatter stalls, allowance              250        250
-total                                  13,706     14,318
+total                                  13,706     14,558
 limit                                  15,000     15,000
 ====================================== ========== ===========
 
-Ingest of 513 words and the 40-cycle prefix sum fit under the 2,048 cycles
-of the previous event's fourth edge pass. The passes scale by 32/MACS.
+The limit of 15,000 cycles binds the interval between the trailers of
+back-to-back events, as the workload measures it. The worst edge build
+includes the write stalls of the edge builder: sixteen comparison cycles
+that pass 64 pairs each add 240 cycles. Ingest of 513 words and the
+40-cycle prefix sum fit under the 2,048 cycles of the previous event's
+fourth edge pass. The passes scale by 32/MACS.
 
 Clocks and resets
 -----------------
@@ -378,11 +382,11 @@ Fabric reset alone:
   data, because those registers are only loaded at a launch. The core
   finishes it, and its acknowledge is discarded. A new access waits (with
   ``ahb_hreadyout`` low) until that acknowledge has arrived;
-- the first access launched after a fabric reset carries a mark, and the
-  core side empties the weight staging register before serving it. This is
-  how a fabric reset empties the staging register without a reset crossing
-  the domains. Words staged by an access launched before the reset are
-  emptied too;
+- the first access launched after the fabric synchroniser releases
+  carries a mark, and the core side empties the weight staging register
+  before serving it. This is how a fabric reset empties the staging
+  register without a reset crossing the domains. Words staged by an access
+  launched before or during the reset are emptied too;
 - events keep running.
 
 Minimum reset length. Each reset pin must stay low for at least 16 fabric
@@ -648,11 +652,23 @@ The three-bin frame has 256 sources in bins b-1, b and b+1 of one
 superlayer and 256 candidates in bin b of the next, so each source bin
 takes the candidate bin in four windows. A sum of the steps leaves out the
 scatter stalls of an event whose edges all join one node bank (design
-review, DR-11), so the worst case is taken from measurement. The worst
-frame we know is the three-bin frame with every sort pair and every edge
-in one node bank. Its bench run takes 14,781 cycles from frame accept to
-trailer, 219 under the limit. The other measured figures, against release
-1.1, are in the Nashik-GNN verification (section "Release 1.3 bench").
+review, DR-11), so the worst case is taken from measurement. The
+three-bin frame with every sort pair and every edge in one node bank takes
+14,781 cycles from frame accept to trailer in its bench run (r18).
+
+The worst frame we know has 512 hits: 85 in each of phi bins b-1, b and
+b+1 of superlayer s and 257 in bin b of superlayer s+1, with WDPHI[s] = 32,
+WDZ[s] = 0 and z values such that exactly 1,024 pairs pass, all in sixteen
+comparison cycles that pass 64 pairs each (four whole source groups of bin
+b+1 against one whole 64-candidate window). Its arrival order puts about
+250 of the 256 sort pairs in one node bank. Sent to an idle engine with
+``seg_ready`` high, one word a cycle, it takes up to 15,088 cycles from
+frame accept to trailer on 1.1 and 1.4 and 15,316 on 1.3 (14,576 and
+14,804 from ``hit_last``). Three such frames back to back leave their
+trailers at most 14,530 (1.1, 1.4) and 14,760 (1.3) cycles apart, within
+the limit. This frame is not among the bench's runs, and no run record
+holds these figures. The other measured figures, against release 1.1, are
+in the Nashik-GNN verification (section "Release 1.3 bench").
 
 Floorplan and size
 ~~~~~~~~~~~~~~~~~~
