@@ -1,5 +1,5 @@
 r20: release 1.3, first whole sign-off of the derivative
-=======================================================
+========================================================
 
 ``signoff run signoff/nashik_gnn_4bank.toml -j 8`` on the routed layout of
 r19 (its second route), from the working tree that was committed as
@@ -25,28 +25,28 @@ record is written by the next run (r21).
 Figures
 -------
 
-=============================== ============== ============== =====================
-figure                          derivative     1.1 (r14)      bound
-=============================== ============== ============== =====================
-setup func SS / TT / FF         +39.3 / +182.9 +34.2 / +191.4 >= 0
-                                / +254.0 ps    / +262.8 ps
-setup shift SS / TT / FF        +466.5 / +596.4 +465.1 / +591.3 >= 0
-                                / +666.7 ps    / +656.5 ps
-hold SS / TT / FF (both modes)  +24.6 / +14.3  +19.3 / +12.0  >= 0
-                                / +6.7 ps      / +7.9 ps
-sign-off clock latency, skew    302, 23 ps     -              -
-port skew, clock slew (TT)      15 ps, 31.6 ps 11.1 ps, -     40 ps, 60 ps
-logic cells (size check)        56,390         70,802         63,600
-placed cells, cell area         68,408,        85,285,        -
-                                11,848 um2     15,374 um2
-utilization, routed             62.5%          62.7%          -
-static drop VDD / VSS           0.61% / 0.64%  0.86% / 0.89%  3%
-power at TT (macros, leakage)   133.0 mW       187.6 mW       -
-                                (101.4, 1.8)   (150.8, 2.8)
-DRC, router violations, LVS     0, 0, 7 of 7   0, 0, 7 of 7   0, 0, pass
-die area                        29,227 um2     37,438 um2     33,000 um2
-bench event cycles              13,740         13,460         15,000
-=============================== ============== ============== =====================
+=============================== ================ ================ =====================
+figure                          derivative       1.1 (r14)        bound
+=============================== ================ ================ =====================
+setup func SS / TT / FF         +39.3 / +182.9   +34.2 / +191.4   >= 0
+                                / +254.0 ps      / +262.8 ps
+setup shift SS / TT / FF        +466.5 / +596.4  +465.1 / +591.3  >= 0
+                                / +666.7 ps      / +656.5 ps
+hold SS / TT / FF (both modes)  +24.6 / +14.3    +19.3 / +12.0    >= 0
+                                / +6.7 ps        / +7.9 ps
+sign-off clock latency, skew    302, 23 ps       -                -
+port skew, clock slew (TT)      15 ps, 31.6 ps   11.1 ps, -       40 ps, 60 ps
+logic cells (size check)        56,390           70,802           63,600
+placed cells, cell area         68,408,          85,285,          -
+                                11,848 um2       15,374 um2
+utilization, routed             62.5%            62.7%            -
+static drop VDD / VSS           0.61% / 0.64%    0.86% / 0.89%    3%
+power at TT (macros, leakage)   133.0 mW         187.6 mW         -
+                                (101.4, 1.8)     (150.8, 2.8)
+DRC, router violations, LVS     0, 0, 7 of 7     0, 0, 7 of 7     0, 0, pass
+die area                        29,227 um2       37,438 um2       33,000 um2
+bench event cycles              13,740           13,460           15,000
+=============================== ================ ================ =====================
 
 The worst drop points lie on the macros: slice 0's node bank for VDD
 (x 18.4, y 73.1 um) and slice 2's accumulator bank for VSS (x 162.0,
@@ -66,7 +66,7 @@ func   FF     setup  +254.0 ps ``seg_ready`` to ``u_gather.out_credit_q[4]``
 func   FF     hold   +6.7 ps   lane 0 ``forward_data_q[46]`` to ``forward_data_q[0]``
 shift  SS     setup  +466.5 ps ``u_cdc_handshake.request_after_reset`` (clk_fabric) to
                                ``u_csr.stage_q[1][26]``, bounded to one core period
-shift  SS, TT, FF hold         as func
+shift  each   hold             as func, at SS, TT and FF
 ====== ====== ====== ========= =================================================================
 
 Own checks

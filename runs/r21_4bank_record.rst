@@ -50,18 +50,18 @@ extraction (``make bank4-path-groups STAGE=8_eco``, func at SS; the
 first placement's figures from r19), and the ports per mode and corner
 against 1.1 (r16's table of 1.1):
 
-================ ============== ============== ==========================================
-group            first placement final          worst endpoint at the end
-================ ============== ============== ==========================================
-MAC array        +13.1 ps       +41.9 ps       ``u_mac_array.sum_a_q[3][0][16]``
-requantization   +51.2 ps       +55.0 ps       ``u_requant.biased_q[0][21]``
-accumulate loop  +59.0 ps       +69.6 ps       acc bank 3 ``wdata_in[37]``
-gather           +35.2 ps       +46.1 ps       ``u_gather.out_credit_q[4]``
-scatter          +132.1 ps      +160.4 ps      lane 0 ``forward_data_q[46]``
-edge builder     +8.1 ps        +33.5 ps       ``u_edge_builder.u_compactor.form_source[2][6]``
-input ports      +47.8 ps       +46.1 ps       ``u_gather.out_credit_q[4]``
-output ports     +83.0 ps       +156.2 ps      ``seg_trigger[5]``
-================ ============== ============== ==========================================
+================ =============== =============== ==========================================
+group            first placement final           worst endpoint at the end
+================ =============== =============== ==========================================
+MAC array        +13.1 ps        +41.9 ps        ``u_mac_array.sum_a_q[3][0][16]``
+requantization   +51.2 ps        +55.0 ps        ``u_requant.biased_q[0][21]``
+accumulate loop  +59.0 ps        +69.6 ps        acc bank 3 ``wdata_in[37]``
+gather           +35.2 ps        +46.1 ps        ``u_gather.out_credit_q[4]``
+scatter          +132.1 ps       +160.4 ps       lane 0 ``forward_data_q[46]``
+edge builder     +8.1 ps         +33.5 ps        ``u_edge_builder.u_compactor.form_source[2][6]``
+input ports      +47.8 ps        +46.1 ps        ``u_gather.out_credit_q[4]``
+output ports     +83.0 ps        +156.2 ps       ``seg_trigger[5]``
+================ =============== =============== ==========================================
 
 =========== ================= ================= ================= =================
 scene       input setup       input hold        output setup      output hold

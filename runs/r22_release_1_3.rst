@@ -74,53 +74,53 @@ clk_core to clk_core unless named:
 level mode  corner check slack   path
 ===== ===== ====== ===== ======= ====================================================================================================
 1.0   func  SS     setup   +34.2 ``u_mac_array.cache_row2_q[32]`` to ``u_requant.biased_q[2][21]``
-      func  SS     hold    +19.3 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
-      func  TT     setup  +192.1 ``seg_ready`` to ``u_gather.out_credit_q[4]``
-      func  TT     hold    +12.0 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
-      func  FF     setup  +262.8 ``u_core_reset_sync.u_second`` to ``seg_valid``
-      func  FF     hold     +7.9 ``gen_slice[7].u_scatter_lane.queue_q[20][12]`` to ``gen_slice[7].u_scatter_lane.queue_q[19][7]``
-      shift SS     setup  +465.1 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[6][30]`` (clk_fabric launch)
-      shift SS     hold    +19.3 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
-      shift TT     setup  +591.3 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[6][30]`` (clk_fabric launch)
-      shift TT     hold    +12.0 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
-      shift FF     setup  +656.5 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][17]`` (clk_fabric launch)
-      shift FF     hold     +7.9 ``gen_slice[7].u_scatter_lane.queue_q[20][12]`` to ``gen_slice[7].u_scatter_lane.queue_q[19][7]``
+1.0   func  SS     hold    +19.3 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
+1.0   func  TT     setup  +192.1 ``seg_ready`` to ``u_gather.out_credit_q[4]``
+1.0   func  TT     hold    +12.0 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
+1.0   func  FF     setup  +262.8 ``u_core_reset_sync.u_second`` to ``seg_valid``
+1.0   func  FF     hold     +7.9 ``gen_slice[7].u_scatter_lane.queue_q[20][12]`` to ``gen_slice[7].u_scatter_lane.queue_q[19][7]``
+1.0   shift SS     setup  +465.1 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[6][30]`` (clk_fabric launch)
+1.0   shift SS     hold    +19.3 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
+1.0   shift TT     setup  +591.3 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[6][30]`` (clk_fabric launch)
+1.0   shift TT     hold    +12.0 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
+1.0   shift FF     setup  +656.5 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][17]`` (clk_fabric launch)
+1.0   shift FF     hold     +7.9 ``gen_slice[7].u_scatter_lane.queue_q[20][12]`` to ``gen_slice[7].u_scatter_lane.queue_q[19][7]``
 1.1   func  SS     setup   +34.2 ``u_mac_array.cache_row2_q[32]`` to ``u_requant.biased_q[2][21]``
-      func  SS     hold    +19.3 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
-      func  TT     setup  +191.4 ``seg_ready`` to ``u_gather.out_credit_q[4]``
-      func  TT     hold    +12.0 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
-      func  FF     setup  +262.8 ``u_core_reset_sync.u_second`` to ``seg_valid``
-      func  FF     hold     +7.9 ``gen_slice[7].u_scatter_lane.queue_q[20][12]`` to ``gen_slice[7].u_scatter_lane.queue_q[19][7]``
-      shift SS     setup  +465.1 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[6][30]`` (clk_fabric launch)
-      shift SS     hold    +19.3 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
-      shift TT     setup  +591.3 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[6][30]`` (clk_fabric launch)
-      shift TT     hold    +12.0 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
-      shift FF     setup  +656.5 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][17]`` (clk_fabric launch)
-      shift FF     hold     +7.9 ``gen_slice[7].u_scatter_lane.queue_q[20][12]`` to ``gen_slice[7].u_scatter_lane.queue_q[19][7]``
+1.1   func  SS     hold    +19.3 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
+1.1   func  TT     setup  +191.4 ``seg_ready`` to ``u_gather.out_credit_q[4]``
+1.1   func  TT     hold    +12.0 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
+1.1   func  FF     setup  +262.8 ``u_core_reset_sync.u_second`` to ``seg_valid``
+1.1   func  FF     hold     +7.9 ``gen_slice[7].u_scatter_lane.queue_q[20][12]`` to ``gen_slice[7].u_scatter_lane.queue_q[19][7]``
+1.1   shift SS     setup  +465.1 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[6][30]`` (clk_fabric launch)
+1.1   shift SS     hold    +19.3 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
+1.1   shift TT     setup  +591.3 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[6][30]`` (clk_fabric launch)
+1.1   shift TT     hold    +12.0 ``u_mac_array.weight_q[3][7][1]`` to ``u_mac_array.product_q[3][7][5]``
+1.1   shift FF     setup  +656.5 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][17]`` (clk_fabric launch)
+1.1   shift FF     hold     +7.9 ``gen_slice[7].u_scatter_lane.queue_q[20][12]`` to ``gen_slice[7].u_scatter_lane.queue_q[19][7]``
 1.2   func  SS     setup   +34.2 ``u_mac_array.product_q[0][1][0]`` to ``u_mac_array.sum_a_q[0][0][16]``
-      func  SS     hold    +25.1 ``u_gather.control_macro_q[25]`` to ``u_edge_builder.u_compactor.hold_source_rank[4]``
-      func  TT     setup  +148.4 ``seg_ready`` to ``u_gather.out_credit_q[4]``
-      func  TT     hold    +15.2 ``u_gather.control_macro_q[25]`` to ``u_edge_builder.u_compactor.hold_source_rank[4]``
-      func  FF     setup  +199.4 ``seg_ready`` to ``u_gather.out_credit_q[3]``
-      func  FF     hold     +7.8 ``u_csr.stage_q[1][6]`` to ``u_mac_array.cache_row0_q[156]``
-      shift SS     setup  +436.1 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][27]`` (clk_fabric launch)
-      shift SS     hold    +25.1 ``u_gather.control_macro_q[25]`` to ``u_edge_builder.u_compactor.hold_source_rank[4]``
-      shift TT     setup  +544.1 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][27]`` (clk_fabric launch)
-      shift TT     hold    +15.2 ``u_gather.control_macro_q[25]`` to ``u_edge_builder.u_compactor.hold_source_rank[4]``
-      shift FF     setup  +602.4 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][27]`` (clk_fabric launch)
-      shift FF     hold     +7.8 ``u_csr.stage_q[1][6]`` to ``u_mac_array.cache_row0_q[156]``
+1.2   func  SS     hold    +25.1 ``u_gather.control_macro_q[25]`` to ``u_edge_builder.u_compactor.hold_source_rank[4]``
+1.2   func  TT     setup  +148.4 ``seg_ready`` to ``u_gather.out_credit_q[4]``
+1.2   func  TT     hold    +15.2 ``u_gather.control_macro_q[25]`` to ``u_edge_builder.u_compactor.hold_source_rank[4]``
+1.2   func  FF     setup  +199.4 ``seg_ready`` to ``u_gather.out_credit_q[3]``
+1.2   func  FF     hold     +7.8 ``u_csr.stage_q[1][6]`` to ``u_mac_array.cache_row0_q[156]``
+1.2   shift SS     setup  +436.1 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][27]`` (clk_fabric launch)
+1.2   shift SS     hold    +25.1 ``u_gather.control_macro_q[25]`` to ``u_edge_builder.u_compactor.hold_source_rank[4]``
+1.2   shift TT     setup  +544.1 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][27]`` (clk_fabric launch)
+1.2   shift TT     hold    +15.2 ``u_gather.control_macro_q[25]`` to ``u_edge_builder.u_compactor.hold_source_rank[4]``
+1.2   shift FF     setup  +602.4 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][27]`` (clk_fabric launch)
+1.2   shift FF     hold     +7.8 ``u_csr.stage_q[1][6]`` to ``u_mac_array.cache_row0_q[156]``
 1.3   func  SS     setup   +39.3 ``u_edge_builder.u_compactor.select_mask[48]`` to ``u_edge_builder.u_compactor.form_source[2][6]``
-      func  SS     hold    +24.6 ``u_edge_builder.u_compactor.edge_wr_data[118]`` to ``u_edge_builder.next_source[3][8]``
-      func  TT     setup  +182.9 ``seg_ready`` to ``u_gather.out_credit_q[4]``
-      func  TT     hold    +14.3 ``gen_slice[1].u_scatter_lane.queue_q[2][33]`` to ``gen_slice[1].u_scatter_lane.queue_q[0][29]``
-      func  FF     setup  +254.0 ``seg_ready`` to ``u_gather.out_credit_q[4]``
-      func  FF     hold     +6.7 ``gen_slice[0].u_scatter_lane.forward_data_q[46]`` to ``gen_slice[0].u_scatter_lane.forward_data_q[0]``
-      shift SS     setup  +466.5 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][26]`` (clk_fabric launch)
-      shift SS     hold    +24.6 ``u_edge_builder.u_compactor.edge_wr_data[118]`` to ``u_edge_builder.next_source[3][8]``
-      shift TT     setup  +596.4 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][26]`` (clk_fabric launch)
-      shift TT     hold    +14.3 ``gen_slice[1].u_scatter_lane.queue_q[2][33]`` to ``gen_slice[1].u_scatter_lane.queue_q[0][29]``
-      shift FF     setup  +666.7 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][20]`` (clk_fabric launch)
-      shift FF     hold     +6.7 ``gen_slice[0].u_scatter_lane.forward_data_q[46]`` to ``gen_slice[0].u_scatter_lane.forward_data_q[0]``
+1.3   func  SS     hold    +24.6 ``u_edge_builder.u_compactor.edge_wr_data[118]`` to ``u_edge_builder.next_source[3][8]``
+1.3   func  TT     setup  +182.9 ``seg_ready`` to ``u_gather.out_credit_q[4]``
+1.3   func  TT     hold    +14.3 ``gen_slice[1].u_scatter_lane.queue_q[2][33]`` to ``gen_slice[1].u_scatter_lane.queue_q[0][29]``
+1.3   func  FF     setup  +254.0 ``seg_ready`` to ``u_gather.out_credit_q[4]``
+1.3   func  FF     hold     +6.7 ``gen_slice[0].u_scatter_lane.forward_data_q[46]`` to ``gen_slice[0].u_scatter_lane.forward_data_q[0]``
+1.3   shift SS     setup  +466.5 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][26]`` (clk_fabric launch)
+1.3   shift SS     hold    +24.6 ``u_edge_builder.u_compactor.edge_wr_data[118]`` to ``u_edge_builder.next_source[3][8]``
+1.3   shift TT     setup  +596.4 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][26]`` (clk_fabric launch)
+1.3   shift TT     hold    +14.3 ``gen_slice[1].u_scatter_lane.queue_q[2][33]`` to ``gen_slice[1].u_scatter_lane.queue_q[0][29]``
+1.3   shift FF     setup  +666.7 ``u_cdc_handshake.request_after_reset`` to ``u_csr.stage_q[1][20]`` (clk_fabric launch)
+1.3   shift FF     hold     +6.7 ``gen_slice[0].u_scatter_lane.forward_data_q[46]`` to ``gen_slice[0].u_scatter_lane.forward_data_q[0]``
 ===== ===== ====== ===== ======= ====================================================================================================
 
 The func setup slack at SS read +34.226 ps for 1.0 and 1.1 at 888.8 ps

@@ -54,14 +54,14 @@ The duty is the fraction of the power window's cycles with the port
 enabled (the enables change on clock edges). Every macro clock pin
 toggles on every cycle in 1.1.
 
-==================== ============= ============= ============================
-kind                 read or ce    write         clock pins
-==================== ============= ============= ============================
-node banks           11.1% (10.6 to 11.3)  2.2%   rclk and wclk, every cycle
-accumulator banks    7.4% (7.0 to 7.6)     7.4%   rclk and wclk, every cycle
-edge banks           8.7% (ce_in)          1.7%   every cycle
-weight memory        0.20% (ce_in)         0.04%  every cycle
-==================== ============= ============= ============================
+==================== ===================== ============= ============================
+kind                 read or ce            write         clock pins
+==================== ===================== ============= ============================
+node banks           11.1% (10.6 to 11.3)  2.2%          rclk and wclk, every cycle
+accumulator banks    7.4% (7.0 to 7.6)     7.4%          rclk and wclk, every cycle
+edge banks           8.7% (ce_in)          1.7%          every cycle
+weight memory        0.20% (ce_in)         0.04%         every cycle
+==================== ===================== ============= ============================
 
 Static probabilities give only bounds on the union of an accumulator
 bank's read and write enables, 7.4% to 14.8%. Its read and write enables
