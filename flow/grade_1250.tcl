@@ -5,8 +5,11 @@
 
 # THRESHOLD VOLTAGES
 # SLVT cells are free to every step: synthesis chose them where a path needs them, and repair and the
-# trees may swap or add more. The own Vt check holds the share to 32% of the cells.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+# trees may swap or add more. The own Vt check holds the share to 32% of the cells. The LVT clock gates
+# are barred in layout: the tree stage swaps every gate for its SLVT twin, and without the bar its
+# sizing took 1,404 of 2,019 gates back to LVT, which left gated registers up to 2.4 ps past the
+# insertion bound (r30).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_L}
 
 # PLACEMENT REPAIR
 # Setup is repaired on the placement as well, so that the plan of Vt and sizes is judged there.

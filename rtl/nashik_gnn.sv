@@ -47,8 +47,8 @@ module nashik_gnn #(
 
   // RESETS
   // The registers take the registered copies as their synchronous resets. The
-  // asynchronous outputs gate the ports from the pin's fall, and the
-  // handshake registers the core's once more for its own decision.
+  // port gates close with the pin's fall and open with the registers, and the
+  // handshake registers the core's gate once more for its own decision.
   logic core_rst_n;
   logic core_port_rst_n;
   logic fabric_rst_n;

@@ -33,9 +33,16 @@ module gnn_control_tb;
   logic clk_core = 1'b0;
   logic clk_fabric = 1'b0;
 
+  // The core clock can be held for a while, as a slow core would be, to
+  // make the core's response late.
+  bit core_clock_held = 1'b0;
+
   initial begin
     forever begin
-      #(CORE_HALF) clk_core = ~clk_core;
+      #(CORE_HALF);
+      if (!core_clock_held) begin
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -263,6 +270,7 @@ module gnn_control_tb;
   int          stray_done = 0;
   int          fabric_resets = 0;
   int          hold_cycles = 0;
+  int          busy_launches = 0;
 
   // The handshake loads its request at this edge.
   always @(posedge clk_fabric) begin
@@ -296,15 +304,18 @@ module gnn_control_tb;
     end
   end
 
-  // Each synchroniser releases at the second clock edge after its pin rises.
+  // Each domain leaves reset at the third clock edge after its pin rises,
+  // its port gate and its registers together.
   int early_release = 0;
   int late_release = 0;
 
   always @(posedge rst_fabric_pin_n) begin
-    @(posedge clk_fabric);
-    #1;
-    if (fabric_rst_n !== 1'b0 || fabric_reg_rst_n !== 1'b0 || hreadyout !== 1'b0) begin
-      early_release++;
+    repeat (2) begin
+      @(posedge clk_fabric);
+      #1;
+      if (fabric_rst_n !== 1'b0 || fabric_reg_rst_n !== 1'b0 || hreadyout !== 1'b0) begin
+        early_release++;
+      end
     end
     @(posedge clk_fabric);
     #1;
@@ -314,10 +325,12 @@ module gnn_control_tb;
   end
 
   always @(posedge rst_core_pin_n) begin
-    @(posedge clk_core);
-    #1;
-    if (core_rst_n !== 1'b0 || core_reg_rst_n !== 1'b0) begin
-      early_release++;
+    repeat (2) begin
+      @(posedge clk_core);
+      #1;
+      if (core_rst_n !== 1'b0 || core_reg_rst_n !== 1'b0) begin
+        early_release++;
+      end
     end
     @(posedge clk_core);
     #1;
@@ -361,6 +374,14 @@ module gnn_control_tb;
   always @(posedge clk_fabric) begin
     if (u_slave.hold_q === 1'b1) begin
       hold_cycles++;
+    end
+  end
+
+  // A launch while the handshake still waits for an acknowledge would toggle
+  // the request level under the core.
+  always @(posedge clk_fabric) begin
+    if (f_launch === 1'b1 && f_busy !== 1'b0 && fabric_reg_rst_n === 1'b1) begin
+      busy_launches++;
     end
   end
 
@@ -1024,7 +1045,9 @@ module gnn_control_tb;
   endtask
 
   // A fabric reset shorter than the core's response makes the next access
-  // wait for the old acknowledge.
+  // wait for the old acknowledge. The core clock is held for 16 ns after the
+  // launch, so that the response comes after the fabric side has left reset
+  // and taken the next access.
   task automatic test_short_fabric_reset();
     logic [31:0] rdata;
     bit error;
@@ -1040,6 +1063,14 @@ module gnn_control_tb;
       ahb_access(1'b0, ADDR_WREAD + 12'd4, SIZE_WORD, '0, rdata, error, aborted, shape_ok);
       begin
         @(posedge clk_fabric iff f_launch === 1'b1);
+        fork
+          begin
+            @(negedge clk_core);
+            core_clock_held = 1'b1;
+            #16000;
+            core_clock_held = 1'b0;
+          end
+        join_none
         #500;
         rst_fabric_pin_n = 1'b0;
         #(FABRIC_PERIOD);
@@ -1205,8 +1236,9 @@ module gnn_control_tb;
     check(ready_in_reset == 0, $sformatf("ahb_hreadyout low during every fabric reset (%0d violations)", ready_in_reset));
     check(copy_late == 0, $sformatf("registered reset copies fall at the first edge (%0d late)", copy_late));
     check(early_release == 0 && late_release == 0,
-          $sformatf("synchronisers release at the second edge (%0d early, %0d late)", early_release, late_release));
+          $sformatf("resets release at the third edge (%0d early, %0d late)", early_release, late_release));
     check(stray_done == 0, $sformatf("no acknowledge outside a waiting access (%0d)", stray_done));
+    check(busy_launches == 0, $sformatf("no launch while an acknowledge is awaited (%0d)", busy_launches));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
