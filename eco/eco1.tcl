@@ -57,8 +57,8 @@ proc distance {a b} {
 }
 
 # RESET POLARITY
-# Walks back from a net through single-input buffers and inverters. Returns 0 for the synchroniser's
-# output polarity (active low), 1 for its inverse, and -1 for a net outside the reset tree.
+# Walks back from a net through single-input buffers and inverters to the core reset's registered
+# copy. Returns 0 for the active-low reset, 1 for its inverse, and -1 for a net outside the reset tree.
 proc reset_polarity {net} {
   set inversions 0
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -67,8 +67,9 @@ proc reset_polarity {net} {
       return -1
     }
     set inst [$source getInst]
+    # The copy is an inferred register, whose QN gives the complement of the active-low reset.
     if {[string match "$::reset_synchroniser*" [$inst getName]]} {
-      return [expr {$inversions % 2}]
+      return [expr {($inversions + ([[$source getMTerm] getName] eq "QN")) % 2}]
     }
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|INV|HB)} $master]} {
