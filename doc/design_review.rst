@@ -296,3 +296,37 @@ the accumulate loop.
      - measured duty of every macro port on the workload (r23) and the
        power report's macro part against the estimate at the first full
        pass (r26)
+
+Reset skew, every release
+-------------------------
+
+A case worked after release 1.4 against the specification's rule that the
+core reset keeps the weight memory. The fault was in releases 1.0 to 1.4,
+which carry the same reset synchroniser and register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - Reset skew. Every register took the reset synchroniser's output,
+       which falls with the pin, as its synchronous reset, so registers of
+       one operation could take the reset at different edges. A core reset
+       that reached the weight memory port's registers 40 ps after WADDR
+       and the staging words, falling 20 ps before the edge that ends the
+       decode of a WSTAGE7 write, wrote the last word and seven zeros into
+       row 0, which the core reset must keep.
+     - serious
+     - Each synchroniser also gives a copy of its output registered once in
+       its clock, which every register of the domain takes as its
+       synchronous reset, so the reset net is a timed path. The output
+       itself still gates the ports from the pin's fall.
+     - ``make reset-skew``: the fall swept over every cycle of a commit
+       with the port registers 40 ps late and early, on every level's
+       sources; it fails on the RTL before the fix (r30). Sign-off of the
+       five layouts (r31)

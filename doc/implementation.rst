@@ -145,17 +145,17 @@ register's clock-to-output plus its logic and wire to the pin plus the
 25 ps setup uncertainty; for inputs it is the logic from the pin plus the
 register's setup and the uncertainty.
 
-=================================== =============== =============== ===============
-                                    1.0 (r17)       1.2 (r17)       1.3 (r20)
-=================================== =============== =============== ===============
-period                              888.8 ps        800 ps          888.8 ps
-worst output register               ``trigger_q[8]`` ``seg_valid``  ``trigger_q[5]``
-clock-to-output                     83.0 ps         102.4 ps        102.7 ps
-logic and wire to the pin           199.3 ps        134.3 ps        172.7 ps
-output allowance                    307.4 ps        261.7 ps        300.4 ps
-worst input (``seg_ready`` to       376 + 24 ps     298 + 22 ps     389 + 17 ps
+=================================== ================== ================== ==================
+\                                   1.0 (r17)          1.2 (r17)          1.3 (r20)
+=================================== ================== ================== ==================
+period                              888.8 ps           800 ps             888.8 ps
+worst output register               ``trigger_q[8]``   ``seg_valid``      ``trigger_q[5]``
+clock-to-output                     83.0 ps            102.4 ps           102.7 ps
+logic and wire to the pin           199.3 ps           134.3 ps           172.7 ps
+output allowance                    307.4 ps           261.7 ps           300.4 ps
+worst input (``seg_ready`` to       376 + 24 ps        298 + 22 ps        389 + 17 ps
 the gather's credit), logic + setup
-=================================== =============== =============== ===============
+=================================== ================== ================== ==================
 
 The allowance is more than twice the 128.8 ps that was assumed: the
 trigger and valid registers of the output sit up to 145 um from their
@@ -187,11 +187,30 @@ Scan
 Flops are swapped for scan flops after the floorplan and stitched by
 location after global placement into eight chains. Chains 0 to 6 hold the
 core domain's 21,337 flops, 3,048 or 3,049 each, and chain 7 the fabric
-domain's 102 (r06). The reset synchronisers' four flops are outside the chains.
+domain's 102 (r06). The four asynchronous flops of the reset synchronisers
+are outside the chains, and the two registered reset copies are stitched
+like any other flop.
 Every ICG's test enable is ``scan_en``, which gets a buffer tree of at most
 64 loads a net. ASAP7's scan flop has only an inverted output, so each
 stage inverts the shifted bit. The scan shift simulation
 (``make scan-shift``) checks every chain on the layout's netlist.
+
+Resets
+------
+
+Each reset synchroniser's second stage feeds one register of its clock,
+``rst_n_reg`` (a scan flop in each domain), and an AND with that register's
+output. The register drives the synchronous reset of every other register
+and the reset term of every clock gate's enable. The AND closes the port
+gates (``hit_ready``, ``seg_valid``, ``ahb_hreadyout``, ``ahb_hresp``) at
+the pin's fall and opens them with the registers, and in the core it also
+feeds the handshake's own reset register. The first stage feeds the second
+alone, as the crossings check asks. The register's net is buffered by
+repair like any high-fanout net and timed as a register-to-register path of
+one period, so a reset takes effect at one edge across the whole domain.
+The reset pins keep their bound of one core period and no hold check,
+which now covers only the synchronisers' asynchronous inputs and the paths
+through the AND to the ports and the handshake.
 
 Spare cells
 -----------
@@ -255,7 +274,8 @@ and is left alone. The script finds everything by query:
 - the eight ``u_csr.threshold_q`` registers by name, their ``D`` nets and
   the gates that drive them;
 - the reset net among each gate's inputs, by walking back through buffers
-  and inverters to the core reset synchroniser and counting inversions (an
+  and inverters to the register that holds the core reset's registered copy
+  and counting inversions (an
   active-high net would take a NOR2 and an inverter instead);
 - the nearest region whose group still has a free INVx2 and NAND2x1, from
   the spare list of placement, where a spare is free while its inputs sit
@@ -426,9 +446,14 @@ form the U:
 The 128 x 64's supply stripes on M4 begin 48 nm inside its pin edge. A
 bank whose pin edge an M5 track crossed 8 to 12 nm inside drew 430 and 540
 router faults (r19), so each bank is moved east by up to seven sites until
-an M5 track lies on its pin edge or at most 12 nm outside it
-(``pin_edge_track``). The banks moved by 0 to 0.22 um. 1.0's floorplan
-has the setting empty and rebuilds byte for byte.
+an M5 track lies on its pin edge or at most 4 nm outside it
+(``pin_edge_track``). A first bound of 12 nm held for the release 1.3
+layout, but the layout of 1.3.1 drew all its 23 faults at the three banks
+whose next track outside lay 10 or 12 nm off the edge: the next track
+inside then lies 36 or 38 nm in, just short of the stripes (r30). With
+4 nm the next track inside falls on the stripes' ends and is not taken.
+A bank moves by at most seven sites (0.378 um). 1.0's floorplan has the
+setting empty.
 
 Power grid
 ~~~~~~~~~~

@@ -228,22 +228,79 @@ What the chip sees differently:
   +18.2 ps at SS (1.1: +7.9 and +19.3 ps).
 - Spares. 689 spare cells, one group in each of 53 regions, all free.
 
-Which views belong to which release:
+Releases 1.0.1 to 1.4.1: registered reset copy
+----------------------------------------------
+
+Releases 1.0.1 to 1.4.1 are releases 1.0 to 1.4 with the core reset
+mended (specification, Clocks and resets). Each reset synchroniser feeds a
+register of its clock, and every other register takes that copy as its
+synchronous reset, so a reset takes effect at one edge across its domain
+whatever the skew of its net. The outline, pins, pin order, LEF and SDC of
+each level are unchanged, so the chip places each 1.x.1 as it placed its
+1.x.
+
+What the chip sees differently:
+
+- Reset release. The registers and the port gates leave reset at the third
+  edge after a reset pin rises, one edge later than before. The ports
+  still close the moment the pin falls. A core reset that falls while a
+  WSTAGE7 write is decoded writes that row whole and ends the access with
+  ERROR (interface specification, Where requests meet), so boot software
+  that retries after such an error must write WADDR and all eight words.
+- Liberty. The timing views of every level are new and replace those of
+  1.x in ``views/``. The worst output path in func at SS now runs from the
+  core reset copy through the port gate to ``hit_ready``. Clock insertion,
+  from the timing views at zero input transition:
+
+  ======= =========== ============== ============== ============== ==============
+  release clock       SS min (ps)    SS max (ps)    FF min (ps)    FF max (ps)
+  ======= =========== ============== ============== ============== ==============
+  1.0.1   clk_core    235.1          288.8          143.5          182.0
+  \       clk_fabric  99.8           109.7          64.8           72.0
+  1.1.1   clk_core    235.1          288.8          143.5          182.0
+  \       clk_fabric  99.9           109.7          64.9           72.0
+  1.2.1   clk_core    173.0          229.3          121.4          162.5
+  \       clk_fabric  82.5           93.7           61.1           66.6
+  1.3.1   clk_core    215.6          276.2          136.8          173.9
+  \       clk_fabric  123.9          137.7          75.7           86.3
+  1.4.1   clk_core    249.2          303.4          149.3          185.7
+  \       clk_fabric  124.7          139.3          73.0           82.2
+  ======= =========== ============== ============== ============== ==============
+
+- Hold inside the block, power and static drop, from the record runs r31:
+
+  ========= ================== ============ ================
+  release   hold SS / FF (ps)  power at TT  drop VDD / VSS
+  ========= ================== ============ ================
+  1.0.1     +24.0 / +7.9       187.7 mW     0.86 / 0.89%
+  1.1.1     +24.0 / +7.9       187.7 mW     0.86 / 0.89%
+  1.2.1     +25.3 / +7.7       205.0 mW     0.95 / 0.99%
+  1.3.1     +23.8 / +7.3       130.4 mW     0.61 / 0.64%
+  1.4.1     +19.6 / +7.7       78.9 mW      0.32 / 0.28%
+  ========= ================== ============ ================
+
+- Spares. 1.1.1 uses 14 spares of the regions 3,0, 3,1, 2,0 and 2,1, so a
+  later ECO near the control registers must take those cells from other
+  regions. The other levels keep all their spares free.
+
+Which views belong to which release. The files in ``views/`` are those of
+releases 1.0.1 to 1.4.1. Those of 1.0 to 1.4 are the same paths at each
+release's commit (README):
 
 =========== =========================== ================================= =========
 release     LEF                         Liberty                           database
 =========== =========================== ================================= =========
-1.0         ``views/nashik_gnn.lef``    ``views/nashik_gnn_*.lib``        r12
-1.1         ``views/eco1/``             ``views/eco1/``                   r14
-1.2         ``views/g1250/``            ``views/g1250/``                  r17 (= r16)
-1.3         ``views/bank4/``            ``views/bank4/``                  r21
-1.4         ``views/lp/``               ``views/lp/``                     r29 (= r28)
+1.0.1       ``views/nashik_gnn.lef``    ``views/nashik_gnn_*.lib``        r31
+1.1.1       ``views/eco1/``             ``views/eco1/``                   r31
+1.2.1       ``views/g1250/``            ``views/g1250/``                  r31
+1.3.1       ``views/bank4/``            ``views/bank4/``                  r31
+1.4.1       ``views/lp/``               ``views/lp/``                     r31
 =========== =========================== ================================= =========
 
-``make bank4-views`` builds the whole 1.3 package into
+``make bank4-views`` builds the whole 1.3.1 package into
 ``build/bank4/views/``, and ``make bank4-update-views`` copies its LEF and
 Liberty views to ``views/bank4/``, which the derivative's sign-off holds
-equal to the built ones.
+equal to the built ones; the other levels have the same pair of targets.
 
 Outline and pins
 ----------------

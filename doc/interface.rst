@@ -4,7 +4,7 @@ Nashik-GNN interface specification
 The block has three interfaces: the hit input and the segment output, both
 valid/ready streams on ``clk_core``, and an AHB-Lite slave on
 ``clk_fabric``. Every output is driven by a register, gated only by the
-reset synchroniser of its domain, and every input lands in a register, so
+reset of its domain, and every input lands in a register, so
 no path runs from port to port. The function behind these ports is in the
 specification (Nashik-GNN specification).
 
@@ -206,12 +206,17 @@ output FIFO full                          the fourth edge pass holds back; no wo
 event counter and trailer in one cycle    the write of CLEAR wins, the count restarts at 0
 core reset, access waiting in handshake   ERROR
 core reset, access arriving during it     ERROR
-access starting one fabric cycle          served normally (the core synchroniser has released
+core reset in the cycle that decodes a    the row is written whole to WADDR, no other row changes,
+WSTAGE7 write, or in the cycle after it   and the access ends with ERROR
+access starting one fabric cycle          served normally (the core's registers have left reset
 after rst_core_n rises                     before the request arrives)
 fabric reset in the first data-phase      the access is launched all the same, at the edge that
 cycle of a taken access                   ends that cycle, because the launch is one register;
                                           the core performs it and its acknowledge is discarded
-fabric reset before the edge that ends    the access is not taken and never reaches the core
+fabric reset in the cycle of the address  the access is taken at the edge that ends that cycle,
+phase                                     launched and finished by the core; its acknowledge is
+                                          discarded
+fabric reset before the edge that starts  the access is not taken and never reaches the core
 its address phase
 fabric reset, access launched to core     the core finishes it; its acknowledge is discarded
 fabric reset, new access after release    waits until that acknowledge has arrived, then served
@@ -225,7 +230,9 @@ Each reset pin must be held low for at least 16 fabric cycles (32 ns).
 After a core reset the engine is stopped (RUN low), every event is dropped
 without a trailer, and ingest waits for the next header once RUN is set.
 After a fabric reset the bus sees ``ahb_hreadyout`` low until the slave's
-synchroniser releases, two fabric edges after the pin rises.
+registers leave reset, three fabric edges after the pin rises. After a core
+reset ``hit_ready`` and ``seg_valid`` stay low until three core edges after
+the pin rises.
 
 Release 1.3
 -----------

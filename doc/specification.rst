@@ -352,21 +352,33 @@ slave and the fabric half of the handshake, which run on ``clk_fabric``
 (500 MHz). The two clocks are asynchronous. In shift mode the tester drives
 both clock pins at 100 MHz.
 
-Each reset pin has a reset synchroniser in its own domain that asserts
-asynchronously and releases after two rising edges. The registers use
-synchronous resets from the synchroniser. The synchroniser's output gates
-the ports of its domain from the moment the pin falls, and it is ORed into
-every clock gate's enable, so that no gated register keeps its state through
-a reset.
+Each reset pin has a reset synchroniser in its own domain, two flops that
+assert asynchronously and release after two rising edges. The registers
+take their synchronous resets from the synchroniser's output registered
+once more in the same clock. That copy falls at the first rising edge after
+the pin falls and rises at the third edge after the pin rises, so every
+register of the domain takes its reset at the second edge after the pin
+falls and leaves it at the third after the pin rises. The reset net then
+starts at a register and is timed like any other path, and no difference
+in its delay to two registers can put them in reset at different edges. In
+the cycle between the pin's fall and that second edge the registers work
+on, with the ports already closed. The ports of the domain are gated by the
+synchroniser's output and the copy together, so they close the moment the
+pin falls and open with the registers. The copy is ORed into every clock
+gate's enable, so that no gated register keeps its state through a reset.
 
 Core reset alone:
 
 - both events alive in the core are dropped without trailers;
 - ``hit_ready`` and ``seg_valid`` are low from the pin's fall until the
-  synchroniser releases;
+  registers leave reset, at the third edge after the pin rises;
 - CTRL.RUN clears, and the configuration registers take their reset values.
   The weight memory keeps its contents, and the weight staging register is
-  emptied;
+  emptied. A core reset whose pin falls in the cycle that decodes a
+  WSTAGE7 write, or in the cycle after it, lets the commit write its whole
+  row to WADDR, and one that falls earlier leaves the row unchanged. No
+  other row changes. The access ends with ERROR either way, so software
+  must write WADDR and the row's eight words again after such an error;
 - every access that reaches the core side while it is in reset ends with
   the two-cycle ERROR response, including one already waiting in the
   handshake. The core side acknowledges it with an error flag, and its
@@ -377,11 +389,15 @@ Core reset alone:
 Fabric reset alone:
 
 - the AHB-Lite slave returns to idle and holds ``ahb_hreadyout`` low until
-  its synchroniser releases;
+  its registers leave reset, at the third fabric edge after the pin rises;
 - an access already launched to the core keeps its request, address and
   data, because those registers are only loaded at a launch. The core
   finishes it, and its acknowledge is discarded. A new access waits (with
   ``ahb_hreadyout`` low) until that acknowledge has arrived;
+- the slave's registers take the reset at the second fabric edge after the
+  pin falls, so an address phase that ends at the first edge is taken all
+  the same. Its access is launched, the core finishes it, and its
+  acknowledge is discarded;
 - the first access launched after the fabric synchroniser releases
   carries a mark, and the core side empties the weight staging register
   before serving it. This is how a fabric reset empties the staging
@@ -396,7 +412,7 @@ reset, which takes at most two core edges through the request synchroniser
 and one edge to acknowledge (about 2.7 ns), and its error acknowledge must
 cross back (two fabric edges) before the fabric side may be reset as well.
 Six fabric cycles would do; 16 leaves margin for every pipeline, which
-clears in one core edge.
+clears at the second core edge after the pin falls.
 
 Modes and test
 --------------
@@ -404,8 +420,9 @@ Modes and test
 The modes are ``func`` and ``shift``. In ``func`` scan_en is held at 0 by
 case analysis. In shift mode scan_en is free with its 2.0 ns budget, so that
 shift paths through the clock gates and the scan_en tree are timed and
-repaired. Every register is scanned except the reset synchronisers. There
-are eight chains: chain 7 holds the ``clk_fabric`` domain and chains 0 to 6
+repaired. Every register is scanned except the two asynchronous flops of
+each reset synchroniser. The registered reset copies are scanned. There are
+eight chains: chain 7 holds the ``clk_fabric`` domain and chains 0 to 6
 share the ``clk_core`` domain evenly, so no chain crosses domains and no
 lockup latch is needed. No chain ends on a synchroniser's first stage. Every
 clock gate's test enable is scan_en.

@@ -235,7 +235,11 @@ test                            checks
 =============================== ===============================================================
 ``tests/units/run_control.sh``  AHB-Lite slave, handshake and CSRs with both clocks: register
                                 map, every error, idle-only access, staging, and each reset in
-                                every fabric cycle of a pending access (3,453 checks a seed)
+                                every fabric cycle of a pending access; a short fabric reset
+                                with the core clock held, after which the next access must
+                                wait for the old acknowledge; no launch while an acknowledge is
+                                awaited; both domains leave reset at the third edge (3,455
+                                checks a seed)
 ``tests/units/run_frontend.sh`` ingest, sorter and edge builder against the specification's
                                 rules, the edge builder against its loop, literally
 ``tests/gather/run.sh``         the read-to-operand latency of each of the eight node banks,
@@ -244,6 +248,12 @@ test                            checks
                                 netlist, every chained flop probed
 ``make reset-x``                every control output known after both resets from an unknown
                                 start, and a first AHB access served
+``make reset-skew``             the whole block with the register file's memory-port registers
+                                taking the core reset 40 ps after the rest of the file, and
+                                40 ps before it: a weight commit with the reset pin falling in
+                                every core cycle of the access, 5 to 700 ps before the edge
+                                (101 points a skew); no row but WADDR may change and WADDR only
+                                whole, on the sources of 1.0, 1.1 and 1.2, 1.3 and 1.4
 ``make views``                  every hand-off view against the layout's ports and outline,
                                 and each fast timing view at least 5% faster than the slow one
                                 on every clock-to-output arc and minimum period
@@ -267,7 +277,12 @@ spare cells, and spare flops whose clock pins were left unconnected. The
 checks of release 1.4 failed on a node bank forced to read what it
 writes, on one write gate stuck low, on a cut power table, a missing or
 garbled activity line and a changed total, on a macro pin slew limit of
-30 ps, and, for the leakage sum, on a corner without Liberty.
+30 ps, and, for the leakage sum, on a corner without Liberty. The reset
+skew test failed on the RTL before the registered reset copy: row 0 took
+the commit's last word and seven zeros at two points of the late skew
+(r30). The control bench's launch check and its short-reset wait failed on
+a copy of the slave that launches an access without waiting for the old
+acknowledge (r30).
 
 What is not covered
 -------------------
@@ -283,7 +298,15 @@ What is not covered
   specification's interaction network), so only the model's unit tests
   cover them.
 - Metastability is not modelled. The crossings rest on their structure,
-  which sign-off's crossings check holds.
+  which sign-off's crossings check holds. The registered reset copy
+  samples the pin's asynchronous fall through the synchroniser's first
+  stage. A copy that went metastable at that edge would have the rest of
+  the period, less the reset net's delay, to settle before the registers
+  take it.
+- The reset skew test delays the reset only inside the register file, by
+  40 ps either way, at one phase between the two clocks and with one seed
+  of the random start. Skew at the handshake, the slave or the memory
+  wrapper, and offsets between 20 and 200 ps before an edge, are not run.
 - The scan test shifts only. Capture is not a sign-off mode and is not
   simulated.
 - Two mutants survive, and both change no output: ``s1_end``'s reset

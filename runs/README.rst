@@ -37,6 +37,8 @@ r26   1.4 sign-off     +44.3 (w)  0         +6.6      0        0     14,577 (c) 
 r27   1.4 sign-off     +52.7 (w)  0         +4.6      0        0     15,846 (c)   enables cost 2.9 mW; bench binds refused
 r28   1.4 sign-off     +45.9 (w)  0         +5.2      0        0     14,818 (c)   1.4 SIGNOFF PASS, 74.1 mW; its record
 r29   release run      +34.2 (w)  0         +5.2      0        0     14,818 (c)   release 1.4: all five configurations pass
+r30   five layouts     +22.0 (f)  0         +6.3 (f)  0        0     n/a          reset copy; 1.3 pin edges; 1.2 SLVT gates
+r31   five sign-offs   +27.7 (w)  0         +7.3      0        0     11,904 (c)   1.0.1 to 1.4.1 SIGNOFF PASS; their records
 ===== ================ ========== ========= ========= ======== ===== ============ ========================================
 
 (e): the synthesis tool's layout estimate, before placement and repair.
@@ -50,3 +52,6 @@ um2 for 1.3).
 Rows r15 to r17 are the 1.25 GHz grade (release 1.2) at 0.8 ns, rows r18
 to r22 the four-bank derivative (release 1.3) and rows from r23 the power
 recovery (release 1.4), except release runs, which judge every release.
+Rows r30 and r31 cover the five levels 1.0.1 to 1.4.1; their figures are
+the worst of the five (1.3.1's setup and hold, 1.4.1's routed hold), and
+the area is 1.3.1's.
