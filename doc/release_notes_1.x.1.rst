@@ -56,8 +56,9 @@ Level by level:
   (1.1: 2,0, 3,0, 3,1 and 4,0): 14 spares, 28 nets changed, no cell
   added, removed, moved or resized.
 - 1.2.1. Every clock gate is SLVT. In 1.2 the tree stage's sizing took
-  most of them back to LVT, and the same layout flow with this RTL brought
-  gated registers over the grade's 270 ps insertion bound (r30).
+  688 of the 1,880 gates back to LVT, and with this RTL it took 1,404 of
+  2,019, which brought gated registers over the grade's 270 ps insertion
+  bound (r30).
 - 1.3.1. Each bank's pin edge now has an M5 track on it or at most 4 nm
   outside it, so four banks moved by one to six sites inside the same
   outline (r30).

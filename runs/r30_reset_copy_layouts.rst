@@ -74,8 +74,8 @@ mended before the second build:
 - The own clock check of 1.2 read clk_core at SS from 255.8 to 272.4 ps,
   over the grade's 270 ps bound: 339 registers came later than 270 ps. The
   tree stage swaps every clock gate for its SLVT twin, but its sizing took
-  1,404 of the 2,019 gates back to LVT (615 stayed SLVT; r16's layout kept
-  1,195). With the LVT gates barred in the grade's layout settings all
+  1,404 of the 2,019 gates back to LVT (615 stayed SLVT; a rebuild of r16's
+  layout from dbbb958 kept 1,192 of 1,880). With the LVT gates barred in the grade's layout settings all
   2,019 stay SLVT, and the same layout read 250.6 to 268.7 ps.
 
 Route faults of 1.3
