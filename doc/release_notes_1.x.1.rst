@@ -25,9 +25,9 @@ What changes
   synchronous reset. The reset net then starts at a register and is timed
   like any path, so every register of a domain takes the reset at the same
   edge.
-- The registers take the reset at the second edge after the pin falls, as
-  before, and leave it at the third edge after the pin rises, one edge
-  later than in 1.0 to 1.4.
+- The registers take the reset at the second edge after the pin falls and
+  leave it at the third edge after the pin rises, each one edge later than
+  in 1.0 to 1.4.
 - The port gates (``hit_ready``, ``seg_valid``, ``ahb_hreadyout``,
   ``ahb_hresp``) still close when the pin falls, and now open with the
   registers, at the third edge.

@@ -679,11 +679,12 @@ WDZ[s] = 0 and z values such that exactly 1,024 pairs pass, all in sixteen
 comparison cycles that pass 64 pairs each (four whole source groups of bin
 b+1 against one whole 64-candidate window). Its arrival order puts about
 250 of the 256 sort pairs in one node bank. Sent to an idle engine with
-``seg_ready`` high, one word a cycle, it takes up to 15,088 cycles from
-frame accept to trailer on 1.1 and 1.4 and 15,316 on 1.3 (14,576 and
-14,804 from ``hit_last``). Three such frames back to back leave their
-trailers at most 14,530 (1.1, 1.4) and 14,760 (1.3) cycles apart, within
-the limit. This frame is not among the bench's runs, and no run record
+``seg_ready`` high, one word a cycle, it takes about 15,100 cycles from
+frame accept to trailer on 1.1 and 1.4 and about 15,330 on 1.3 (about
+14,590 and 14,820 from ``hit_last``), up to some 30 cycles fewer with
+other s, b, weights and thresholds. Three such frames back to back leave
+their trailers about 14,540 (1.1, 1.4) and 14,770 (1.3) cycles apart,
+within the limit. This frame is not among the bench's runs, and no run record
 holds these figures. The other measured figures, against release 1.1, are
 in the Nashik-GNN verification (section "Release 1.3 bench").
 
