@@ -27,7 +27,10 @@ workload        four back-to-back events of 512 hits and 1,024 edges with   thro
                 ``seg_ready`` high; prints ``FIGURE event_cycles``, the
                 worst interval between trailers, at most 15,000
 b2b             four events with different trigger numbers and drops;       DR-1
-                ``seg_trigger`` on every word and trailer; random ready
+                ``seg_trigger`` on every word and trailer; random ready;
+                an event of 151 kept hits whose last hit, sorted alone,
+                leaves in a segment with a hit one phi bin below it, so
+                the bin table must count that hit
 reload          RUN cleared with the next frame queued; config accesses     DR-2
                 refused until idle; accepted frames finish with the old
                 weights, later frames use the new ones
@@ -309,6 +312,12 @@ What is not covered
   wrapper, and offsets between 20 and 200 ps before an edge, are not run.
 - The scan test shifts only. Capture is not a sign-off mode and is not
   simulated.
+- One frame of the cases shows at the ports that the bin table counts the
+  last hit of an odd frame, which the sort takes alone: b2b's second
+  event. The other odd frame, small's second event, gives the same output
+  without that count. The sorter unit bench checks the table after every
+  event, but ``make`` runs the unit benches only on the 1.3 copy
+  (``make bank4-units``), and CI runs none of them.
 - Two mutants survive, and both change no output: ``s1_end``'s reset
   value in ingest (the state machine is still idle when the stray pulse
   arrives) and the sorter's skid load in a stall (the banks hold their

@@ -144,6 +144,54 @@ def tune_pairs(rng, hits, config, target):
     raise RuntimeError("pair count stuck at %d" % pairs)
 
 
+def pairs_one_bin_below(point, others, config):
+    # Passing pairs of a point (phi, z, superlayer) with the points of an adjacent superlayer whose phi
+    # bin is one below its own. The builder finds such a pair only if the point's bin range ends after it.
+    phi, z, s = point
+    count = 0
+    for other_phi, other_z, t in others:
+        if (other_phi >> 5) + 1 != (phi >> 5) or abs(t - s) != 1:
+            continue
+        if abs(other_phi - phi) <= config.win_dphi[min(s, t)] and abs(other_z - z) <= config.win_dz[min(s, t)]:
+            count += 1
+    return count
+
+
+def last_across_bins(config, hits, choice):
+    # Move the hit numbered choice among those with a pair one phi bin below them to the end, so that an
+    # odd frame's last kept hit, which the sort takes alone, decides an edge by its bin.
+    points = [(phi, z, config.superlayer(layer)) for phi, z, layer in hits]
+    found = [index for index, point in enumerate(points) if pairs_one_bin_below(point, points, config)]
+    if choice >= len(found):
+        return None
+    index = found[choice]
+    return hits[:index] + hits[index + 1:] + [hits[index]]
+
+
+def odd_frames_last_segment(config, stream):
+    # For every frame with an odd number of kept hits: does a segment pair its last kept hit with a hit
+    # one phi bin below it in an adjacent superlayer?
+    results = []
+    for trigger, body in model.split_frames(stream):
+        record = model.ingest(trigger, body, config)
+        if len(record.raw_hits) % 2 == 0:
+            continue
+        assert len(record.raw_hits) + record.layer_drops < model.HIT_ID_MODULUS
+        points = {}
+        for word in record.raw_hits:
+            hit_id, s, phi, z, _ = model.unpack_raw_hit(word)
+            points[hit_id] = (phi, z, s)
+        last = model.unpack_raw_hit(record.raw_hits[-1])[0]
+        found = False
+        for segment_last, _, word in model.run_frame(trigger, body, config).words:
+            ends = (word & 0x3FF, (word >> 10) & 0x3FF)
+            if not segment_last and last in ends:
+                other = ends[1] if ends[0] == last else ends[0]
+                found = found or pairs_one_bin_below(points[last], [points[other]], config) > 0
+        results.append(found)
+    return results
+
+
 def frame_pairs(stream, config):
     # Brute force over every superlayer pair, independent of the builder's loop
     counts = []
@@ -303,7 +351,7 @@ def check_workload(events, config, stream):
         assert event.layer_drops == 0 and event.overflow_drops == 0
 
 
-def case_b2b():
+def b2b_stream(choice):
     rng = Random(0x5EED0002)
     config = model.Config()
     # Layer 24 lies in two entries and maps to the lower one, layer 35 is unmapped
@@ -313,13 +361,31 @@ def case_b2b():
     config.win_dphi = [32, 28, 24, 20, 16, 20, 24, 28, 32]
     config.win_dz = [90, 80, 70, 60, 50, 60, 70, 80, 90]
     stream = []
-    for trigger, mapped, unmapped in ((0xFFFE, 60, 0), (0xFFFF, 150, 7),
+    for trigger, mapped, unmapped in ((0xFFFE, 60, 0), (0xFFFF, 151, 7),
                                       (0x0000, 530, 10), (0x0001, 120, 3)):
         hits = track_hits(rng, config, mapped // 9, mapped)
+        if mapped % 2:
+            hits = last_across_bins(config, hits, choice)
+            if hits is None:
+                return None
         hits = insert_unmapped(rng, config, hits, unmapped)
         stream += frame_words(rng, trigger, hit_words(rng, hits, True), True)
     set_weights(rng, config, stream, 0.65)
-    return config, stream, {}
+    return config, stream
+
+
+def case_b2b():
+    # The odd frame ends with the first hit, in the generator's order, that leaves in a segment with a hit
+    # one phi bin below it
+    choice = 0
+    while True:
+        built = b2b_stream(choice)
+        if built is None:
+            raise RuntimeError("no last hit of the odd frame leaves in a segment across a bin edge")
+        config, stream = built
+        if all(odd_frames_last_segment(config, stream)):
+            return config, stream, {}
+        choice += 1
 
 
 def check_b2b(events, config, stream):
@@ -327,6 +393,10 @@ def check_b2b(events, config, stream):
     assert len(set(drops)) == len(drops)
     assert drops[2][1] > 0 and drops[1][0] > 0
     assert len(set(event.trigger for event in events)) == len(events)
+    # A frame with an odd number of kept hits, whose last kept hit leaves in a segment with a hit one phi
+    # bin below it, so that the bin table's count of that hit shows at the output
+    odd = odd_frames_last_segment(config, stream)
+    assert odd and all(odd)
 
 
 DENSE_SUPERLAYER = 4

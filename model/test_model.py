@@ -412,5 +412,26 @@ class Cases(unittest.TestCase):
             self.assertEqual(words + [model.EXP_END], model.read_hex(base + ".exp.hex"), name)
 
 
+class Generator(unittest.TestCase):
+    # The sort takes the last hit of an odd frame alone. The b2b case ends such a frame with a hit that
+    # leaves in a segment with a hit one phi bin below it, which the builder finds only if the bin table
+    # counted that last hit.
+    def test_b2b_odd_frame_ends_across_a_bin_edge(self):
+        import gen_cases
+        base = os.path.join(CASES, "b2b")
+        registers = model.Registers()
+        registers.apply(model.read_cfg(base + ".cfg.hex"))
+        stream = model.read_hits(base + ".hits.hex")
+        self.assertEqual(gen_cases.odd_frames_last_segment(registers.config, stream), [True])
+
+    def test_b2b_check_fails_without_it(self):
+        import gen_cases
+        config, stream = gen_cases.b2b_stream(0)
+        self.assertEqual(gen_cases.odd_frames_last_segment(config, stream), [False])
+        events = model.run_stream(stream, config)
+        with self.assertRaises(AssertionError):
+            gen_cases.check_b2b(events, config, stream)
+
+
 if __name__ == "__main__":
     unittest.main()
